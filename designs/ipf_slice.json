@@ -1,0 +1,36 @@
+{
+  "top": "ipf_slice",
+  "files": [
+    "rtl/ipf_clock_gate.v",
+    "rtl/ipf_sync.v",
+    "rtl/ipf_reset_sync.v",
+    "rtl/ipf_sram_64x64.v",
+    "rtl/ipf_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "ipf_tb",
+    "files": [
+      "rtl/ipf_sram_256x256.v",
+      "rtl/ipf_sram_256x32.v",
+      "rtl/ipf_top.v",
+      "tb/ipf_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ipf_model.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ipf_slice/config.mk", "sdc": ["flow/ipf_slice/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

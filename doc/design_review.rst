@@ -1,0 +1,174 @@
+==========================
+Ciampino-IPF Design Review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix and the test or run that covers it. Runs of the testbench
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The shipped fakeram models OR each write into the old word and drive
+       X when idle, so a re-committed MTU of 1,500 over 9,000 reads 10,236
+       and a counter returns 0, 1, 3, 7, 15
+     - Serious
+     - Own models of all three macros: a write replaces the word, read
+       data holds while idle
+     - ``apb`` (re-commit under traffic, consecutive identifications)
+   * - DR-2
+     - Fragment 2 of a 1,500-byte frame at MTU 1,500 with a 34-byte IPv4
+       template needs a rotation of 26, where the carried residue gives 2
+     - Serious
+     - Rotate amount (H - s) mod 32 reloaded at each packet start; the
+       boundary line read twice; a line released after its last use
+     - ``boundaries`` (P mod 32 of 0, 8, 16, 24; store full)
+   * - DR-3
+     - The IPv6 fragment header's Next Header has no source
+     - Serious
+     - The template's Next Header holds the inner protocol; the rewriter
+       copies it and writes 44
+     - Scoreboard on every IPv6 packet
+   * - DR-4
+     - A frame whose IP packet exactly fits is cut, or dropped with DF
+     - Serious
+     - Fit test I + L at most MTU ahead of P and the DF drop
+     - ``boundaries`` (MTU and MTU + 1, both versions)
+   * - DR-5
+     - An APB counter access waits for ever under 64-byte frames on all
+       slices
+     - Serious
+     - A pending APB access takes the next grant slot
+     - ``apb`` (bounded PREADY wait under 64-byte frames)
+   * - DR-6
+     - The second of two back-to-back jumbo frames leaves 326 cycles after
+       its first beat
+     - Serious
+     - A frame is admitted when the frame ahead has at most 16 egress beats
+       left
+     - ``jumbo`` (``FIGURE jumbo_cycles``)
+   * - DR-7
+     - ``rx_tready`` stays high for two beats after the core reset asserts
+     - Serious
+     - Own reset synchronizer a slice; ``rx_tready`` forced low by the
+       asserted reset
+     - ``resets`` (assertion on ingress handshakes in reset)
+   * - DR-8
+     - A gated egress register misses the synchronous reset while
+       ``tx_tready`` is low
+     - Serious
+     - The clock gate's enable includes the reset
+     - ``stalls`` (reset with egress stalled); four-state simulation
+   * - DR-9
+     - Top IR drop reads about 5.3% with one feed point a bump at 50 um
+     - Serious
+     - Bumps at 35 um a rail, feed points under each 16 um pad, the
+       slice's drop measured first
+     - ``signoff`` ir at both levels
+   * - DR-10
+     - A slice outline sized from the synthesis area at 52% ends at 65 to
+       75% after scan, hold buffers and repair
+     - Serious
+     - Utilization defined on the routed slice; outline from the synthesis
+       area times 1.10 and 1.16 plus hold buffers
+     - Utilization script at placement and on the routed slice
+   * - DR-11
+     - The return bus is 547 wires, not 512
+     - Minor
+     - ``tpl_`` ports and the north trunk sized for 547
+     - Slice port list; floorplan check
+   * - DR-12
+     - A core reset in mid-frame leaves the MAC with a packet without
+       ``tlast``
+     - Minor
+     - The MAC's transmit side is reset with ``core_rst_n``
+     - Interface specification, section 4; ``resets``
+   * - DR-13
+     - The throughput workload left out the hardest settings
+     - Minor
+     - MTUs from 68 (1,280 for IPv6), frames up to 16,383 bytes
+     - ``workload``
+   * - DR-14
+     - The throughput figure counts beats, not bytes
+     - Minor
+     - 32 bytes per cycle defined as one egress transfer a cycle; bytes
+       per cycle printed beside it
+     - ``workload``
+   * - DR-15
+     - The memory table gave 32 macros a slice and a 64-byte template
+       maximum
+     - Minor
+     - Eight a slice; the largest template that parses is 62 bytes
+     - Specification, sections 2.2 and 4.1
+   * - DR-16
+     - The 4 um macro pin channels hold the hold buffers only with small
+       halos and the write mask tied
+     - Minor
+     - Row halos of at most 0.5 um; write mask tied high in the wrapper
+     - Floorplan check
+   * - DR-17
+     - The channel between the two template SRAMs is crowded at 10 um
+     - Minor
+     - Write-data hold delay placed at the staging buffer
+     - Top floorplan
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - After a core reset in mid-frame the packet buffer still holds the
+       rest of the frame, which the slice takes as a new frame with its
+       old length, so fragments with valid headers carry the wrong payload
+     - Serious
+     - The packet buffer's read side is reset with ``core_rst_n`` and
+       restarts at the first beat of a frame (interface specification,
+       section 4)
+     - ``resets`` (the packet buffer model follows that rule)
+   * - DR-19
+     - No clock insertion delay is budgeted, although egress leaves
+       443 ps from the clock pin to a ``tx`` pin, and the ingress hold
+       delay at a minimum input delay of 0 is not in the area estimate
+     - Serious
+     - Insertion delay budgets for both trees and the port registers on an
+       early branch (specification, section 7)
+     - Flat timing and ``signoff`` timing at the top
+   * - DR-20
+     - The asynchronous assertion of a synchronizer output reaches
+       synchronous-reset logic untimed, so a pending commit can write the
+       staged line to tunnel 0
+     - Serious
+     - The synchronizer output is registered once more before every
+       synchronous reset and clock-gate enable; only ``rx_tready`` and
+       ``apb_pready`` use it directly
+     - RTL structure; ``resets``
+   * - DR-21
+     - The packet cut when ``tlast`` disagrees with the length is not
+       defined, so the output could depend on ``tready`` timing
+     - Serious
+     - Every complete packet leaves whole; the first packet that lacks a
+       byte leaves with its header and the bytes received, with ``tuser``
+       set; a late ``tlast`` sets ``tuser`` on the last packet
+       (specification, section 2.7)
+     - ``errors`` and ``stalls``

@@ -1,0 +1,33 @@
+# ============================================================================
+# ipf_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/ipf_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ipf_top/synth.v"
+odb   = "build/ipf_top/final.odb"
+gds   = "build/ipf_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/ipf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/ipf_top/shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sram/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.v"]
