@@ -5,32 +5,71 @@
     "rtl/ipf_sync.v",
     "rtl/ipf_reset_sync.v",
     "rtl/ipf_sram_64x64.v",
+    "rtl/ipf_ingress.v",
+    "rtl/ipf_header_ctx.v",
+    "rtl/ipf_planner.v",
+    "rtl/ipf_sequencer.v",
+    "rtl/ipf_payload_store.v",
+    "rtl/ipf_rewriter.v",
+    "rtl/ipf_packer.v",
+    "rtl/ipf_egress.v",
     "rtl/ipf_slice.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ipf_tb",
     "files": [
       "rtl/ipf_sram_256x256.v",
       "rtl/ipf_sram_256x32.v",
+      "rtl/ipf_apb_slave.v",
+      "rtl/ipf_apb_regs.v",
+      "rtl/ipf_arbiter.v",
+      "rtl/ipf_template_table.v",
+      "rtl/ipf_id_counters.v",
+      "rtl/ipf_stats.v",
       "rtl/ipf_top.v",
       "tb/ipf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipf_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ipf_slice/config.mk", "sdc": ["flow/ipf_slice/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ipf_slice/config.mk",
+    "sdc": [
+      "flow/ipf_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

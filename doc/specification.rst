@@ -353,9 +353,12 @@ synchronizer in its own domain. Each slice has its own ``core_clk`` reset
 synchronizer. The synchronizer output is registered once more before it
 reaches any synchronous reset or clock-gate enable, so the assertion reaches
 that logic on a timed path and every register sees it at the same edge. The
-synchronizer output itself is used only to force ``rx_tready`` and
-``apb_pready`` low at once. Every other flip-flop has a synchronous reset or
-none.
+synchronizer outputs themselves are used only at ports, to force
+``rx_tready`` and ``apb_pready`` low at once. A third synchronizer takes
+``core_rst_n`` into ``apb_clk`` and forces ``apb_pslverr`` high and
+``apb_prdata`` to zero at once, so an access that completes while the core
+is in reset reports the error without waiting for the handshake. Every other
+flip-flop has a synchronous reset or none.
 
 Each reset must be held low for at least 100 ns, with both clocks running.
 That covers the synchronizers, the pipeline clear and the four-phase handshake
@@ -387,8 +390,11 @@ and ``test_mode`` at 1.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``ipf_clock_gate``) sit on the
 header contexts, the packer and egress registers and the store write
-register. Their SE pin is on ``scan_en``, and their enable includes the
-synchronous reset.
+register in a slice, and on the staging buffer and the return-bus launch
+register at the top. Their SE pin is on ``scan_en``. A gate in front of
+registers with a reset includes that reset in its enable, so they clear
+while their own enable is low. Gates in front of data registers alone have
+no reset input.
 
 7. Clock distribution and port timing
 =====================================
