@@ -60,7 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=jumbo",
+      "+test=boundaries",
+      "+test=errors",
+      "+test=stalls",
+      "+test=apb",
+      "+test=resets",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

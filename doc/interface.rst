@@ -169,7 +169,9 @@ logic.
 A slice raises ``tpl_req_valid`` for exactly one cycle when it accepts the
 first beat of a frame, and raises no new request until the return for the
 last one has arrived. The return arrives at the earliest three cycles after
-the request.
+the request. A return with another slice's tag, or with no request
+outstanding, is ignored. A dropped frame, including one with L = 0, still
+takes its request and its identification.
 
 3. Registers
 ============

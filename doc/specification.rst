@@ -159,7 +159,9 @@ leave whole, the last one with ``tuser`` set, and the bytes past L are
 discarded.
 
 Either case pulses ``evt_abort`` once, and the remaining beats up to ``tlast``
-are accepted and discarded. An aborted frame is not a dropped frame.
+are accepted and discarded. An aborted frame is not a dropped frame, and a
+dropped frame with a length error counts as dropped only. A ``tlast`` beat
+with ``tkeep`` all zero breaks section 2.1 and delivers no bytes.
 
 The outcome depends only on the frame, its template and its identification,
 never on the timing of ``tready`` on either side.
@@ -203,6 +205,10 @@ grant slot, so the arbiter skips one grant for it.
 
 3.4 Statistics
 --------------
+
+A slice pulses ``evt_frame``, ``evt_fragment`` and ``evt_abort`` in the cycle
+after the transfer of the last beat concerned, and ``evt_drop`` in the cycle
+after the template is parsed.
 
 Each slice pulses ``evt_frame`` once for every frame that it sends (aborted
 frames included), ``evt_fragment`` once for every output packet, ``evt_drop``
@@ -266,7 +272,9 @@ after the address, as on the withdrawn 128x64 macro. Whole lines are written.
 
 A line is released only after its last read. The line that holds the
 boundary between two packets is read twice, once for each. Ingress stalls
-(``rx_tready`` low) while the ring is full.
+(``rx_tready`` low) while more than 125 of the 128 lines are in use, which
+leaves room for the beats in flight. The beats of a dropped frame and those
+past a length error take no line.
 
 4.2 Packer
 ----------
@@ -278,13 +286,16 @@ R = (H - s) mod 32 is loaded at the start of every packet. Lanes below R come
 from the line before the current one, held in the residue register, and lanes
 from R up come from the current line, so each payload beat reads one new line.
 The first line of a packet is read during its first header beat, which carries
-no payload because H is at least 34.
+no payload because H is at least 34. E is 2 modulo 4 and I and F' are
+multiples of 4, so H and R are always 2 modulo 4 and the rotator needs only
+three variable stages.
 
 4.3 Admission and contexts
 --------------------------
 
 The planner admits a frame (its first beat is accepted) only when the frame
-ahead has planned its last packet and has at most 16 egress beats left. That
+ahead has planned its last packet and has at most 16 egress beats left,
+counting every beat not yet transferred at the ``tx_`` pins. That
 covers the template fetch (section 5) and the worst arbiter wait, so the next
 header is ready when the frame ahead ends, and no frame waits more than 16
 cycles behind the one ahead. With two contexts the next frame's template is
@@ -363,6 +374,9 @@ flip-flop has a synchronous reset or none.
 Each reset must be held low for at least 100 ns, with both clocks running.
 That covers the synchronizers, the pipeline clear and the four-phase handshake
 across the clocks in either direction.
+
+After ``core_rst_n`` rises, ``rx_tready`` stays low for at least seven
+``core_clk`` cycles, so the arbiter is out of reset before the first request.
 
 A core reset alone stops all traffic. Frames in flight are lost, ``tx_tvalid``
 and ``rx_tready`` fall, and the arbiter, the statistics and every register in
