@@ -6,9 +6,9 @@ include = "signoff/ipf_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/ipf_top/synth.v"
-odb   = "build/ipf_top/final.odb"
-gds   = "build/ipf_top/final.gds"
+synth = "build/flow/ipf_top/1_synth.v"
+odb   = "build/flow/ipf_top/final.odb"
+gds   = "build/flow/ipf_top/final.gds"
 
 # Modes
 [[mode]]
@@ -31,3 +31,10 @@ model = ["sram/fakeram7_256x256.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sram/fakeram7_256x32.v"]
+
+# Hardened slice
+[[macro]]
+name = "ipf_slice"
+lef  = "build/flow/ipf_slice/abstract/ipf_slice.lef"
+gds  = "build/flow/ipf_slice/final.gds"
+lib  = { slow = "build/flow/ipf_slice/abstract/ipf_slice_ss.lib", typical = "build/flow/ipf_slice/abstract/ipf_slice_tt.lib", fast = "build/flow/ipf_slice/abstract/ipf_slice_ff.lib" }

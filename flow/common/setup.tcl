@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl : session setup of every flow stage
+# ============================================================================
+
+set_thread_count 4
+
+set root     $::env(IPF_ROOT)
+set platform $::env(PLATFORM_DIR)
+set level    $::env(IPF_LEVEL)
+set corner   [expr {[info exists ::env(IPF_CORNER)] ? $::env(IPF_CORNER) : "SS"}]
+set reports  $::env(IPF_REPORTS)
+file mkdir $reports
+
+source $root/flow/$level/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+suppress_message STA 1212
+
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        # The kit ships a second, later SIMPLE RVT FF view; the flow reads the
+        # one that the platform lists.
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+    }
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_db $::env(IPF_INPUT)
+
+# The flow reads the functional constraints with scan_en free. A check names
+# its own file in IPF_SDC and reads it as sign-off does.
+if {[info exists ::env(IPF_SDC)]} {
+    read_sdc $::env(IPF_SDC)
+} else {
+    set ::flow_scan_en_free 1
+    read_sdc $root/flow/$level/func.sdc
+}
+source $platform/setRC.tcl
+
+set_dont_use $dont_use

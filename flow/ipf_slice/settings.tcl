@@ -1,0 +1,81 @@
+# ============================================================================
+# settings.tcl : flow settings of the slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib]
+set store_macro fakeregfile_64x64
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_reach  25.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows the sizing rule of the floorplan section of the
+# specification, applied to the first synthesis of the slice (2,634 um2 of
+# standard cells, where the plan assumed 2,460 um2 for 91 x 91 um). Scan
+# (1.10) and the growth through placement, tree and repair (1.16) take it to
+# 3,361 um2, and the hold buffers of the eight macros (five a macro input) add
+# about 230 um2. At 52% that needs 6,906 um2 of rows, and the eight macros
+# take 8 x 8.36 x 28.0 = 1,873 um2, so the core is about 8,780 um2, or
+# 93.7 um square. The width is a multiple of 0.432 um (site and M5 pitch) and
+# the height of 2.16 um (row and M4 pitch), so the macro pins and the slice
+# pins stand on tracks wherever the slice is placed. The routed slice sets
+# the final figure.
+set die_width       93.744
+set die_height      95.040
+
+# Rows stop 1.08 um short of the pin edges, so the M5 straps end before the
+# pins, and 0.432 um short of the side edges.
+set core_margin_y   1.080
+set core_margin_x   0.432
+
+# Payload store: two rows of four macros, bank 1 above bank 0, each macro with
+# its pin channel on its west side
+set macro_channel   4.0
+set macro_halo      0.5
+set macro_grid_x    0.054
+set macro_grid_y    2.160
+
+# Pins: 0.096 and 0.144 um apart in turn on M5, which is 0.12 um on average
+set pin_layer       M5
+set pin_gaps        {0.096 0.144}
+set pin_depth       0.240
+set pin_file        $root/flow/ipf_slice/pin_order.txt
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer M6
+set top_supply_layer M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Four chains on core_clk, numbered as the slice's scan ports
+set scan_groups     {core_clk {0 1 2 3}}
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_enable     scan_en
+set scan_buffer     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set place_density   0.62
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set max_routing_layer M6

@@ -1,0 +1,128 @@
+# ============================================================================
+# func.sdc : top constraints, functional mode
+# ============================================================================
+
+# Times in ps, loads in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period   943 [get_ports core_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan shift off and the reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+
+# The implementation flow sets flow_scan_en_free and leaves scan_en free, so
+# that its tree is built and the shift paths are repaired for hold. Its paths
+# then get the ten core cycles that the 10 ns shift clock gives them.
+if {![info exists ::flow_scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold   9 -from [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The template and counter SRAMs have a typical view only, so they get twice
+# the margin.
+set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late  -cell_delay 1.10 $typical_only
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set rx_inputs  [get_ports {rx*_tdata[*] rx*_tkeep[*] rx*_tuser[*] rx*_tlast rx*_tvalid}]
+set rx_outputs [get_ports rx*_tready]
+set tx_outputs [get_ports {tx*_tdata[*] tx*_tkeep[*] tx*_tuser tx*_tlast tx*_tvalid}]
+set tx_inputs  [get_ports tx*_tready]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set core_inputs  [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
+set core_outputs [get_ports {scan_out[*]}]
+set apb_side_inputs  [get_ports apb_rst_n]
+set apb_side_outputs [get_ports irq]
+
+# The packet buffer abuts the ingress pins, and the MAC sits across a channel
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $rx_inputs
+set_load 2 $rx_outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $tx_inputs
+set_load 5 $tx_outputs
+
+# APB, clocks, resets and test pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+    [concat $apb_inputs $core_inputs $apb_side_inputs [get_ports {core_clk apb_clk}]]
+set_load 5 [concat $apb_outputs $core_outputs $apb_side_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb  [at_mean_arrival apb_clk]
+
+# Ingress and egress
+set_input_delay  {*}$core -max 380 $rx_inputs
+set_input_delay  {*}$core -min   0 $rx_inputs
+set_output_delay {*}$core -max 380 $rx_outputs
+set_output_delay {*}$core -min   0 $rx_outputs
+set_output_delay {*}$core -max 470 $tx_outputs
+set_output_delay {*}$core -min   0 $tx_outputs
+set_input_delay  {*}$core -max 470 $tx_inputs
+set_input_delay  {*}$core -min   0 $tx_inputs
+
+# APB
+set_input_delay  {*}$apb -max 4500 $apb_inputs
+set_input_delay  {*}$apb -min    0 $apb_inputs
+set_output_delay {*}$apb -max 4500 $apb_outputs
+set_output_delay {*}$apb -min    0 $apb_outputs
+
+# Resets, interrupt and test pins at 40% of their clock
+set_input_delay  {*}$core -max  378 $core_inputs
+set_input_delay  {*}$core -min    0 $core_inputs
+set_output_delay {*}$core -max  378 $core_outputs
+set_output_delay {*}$core -min    0 $core_outputs
+set_input_delay  {*}$apb  -max 4000 $apb_side_inputs
+set_input_delay  {*}$apb  -min    0 $apb_side_inputs
+set_output_delay {*}$apb  -max 4000 $apb_side_outputs
+set_output_delay {*}$apb  -min    0 $apb_side_outputs
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# The APB request and the core acknowledge cross through two-stage
+# synchronizers, and the data beside them is held until the other side has
+# seen the handshake. Every crossing path is bounded by one core cycle, so the
+# data settles before the synchronized handshake can sample it, and has no
+# hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Both resets assert asynchronously and release through synchronizers, so
+# their paths are bounded by two cycles of their own clock from the pin, port
+# delays included, and have no hold check.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]

@@ -1,0 +1,92 @@
+# ============================================================================
+# settings.tcl : flow settings of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The slice enters as the abstract of its placed database, one view a corner
+set slice_abstract $root/build/flow/ipf_slice/abstract
+set macro_libs [list \
+    $platform/lib/NLDM/fakeram7_256x256.lib \
+    $platform/lib/NLDM/fakeram7_256x32.lib \
+    $slice_abstract/ipf_slice_[string tolower $corner].lib]
+set slice_master    ipf_slice
+set template_macro  fakeram7_256x256
+set counter_macro   fakeram7_256x32
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_reach  25.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# From the floorplan section of the specification: four slices of 93.744 um
+# in a row with 5 um at each end and channels of at most 10 um give the
+# width, 5.184 + 4 x 93.744 + 3 x 9.072 + 5.184 = 412.560 um. The height is
+# the port-buffer strip under the slices (6.48 um), the slice (95.04 um), the
+# channel (8.64 um) and the north band with the 84 um template SRAMs, the top
+# logic and the APB pins, 207.36 um in all, so the outline is 2:1. Sizes are
+# multiples of 0.432 um across and 2.16 um up, as in the slice, so that the
+# slice pins stay on the top's tracks.
+set die_width       412.560
+set die_height      207.360
+set core_margin_y   1.080
+set core_margin_x   0.432
+
+set slice_width     93.744
+set slice_height    95.040
+set slice_end       5.184
+set slice_channel   9.072
+set slice_y         6.480
+
+# North band: the template SRAMs face each other across one
+# channel at the middle, the counter SRAM beside them with its own pin channel
+set sram_channel    8.640
+set sram_gap        8.640
+set counter_channel 4.320
+set macro_halo      0.5
+set macro_grid_x    0.054
+set macro_grid_y    2.160
+
+# Pins: streaming pins directly below the slice pins, the rest on the north
+set pin_layer       M5
+set pin_gaps        {0.096 0.144}
+set pin_depth       0.240
+set pin_file        ""
+set north_pitch     0.480
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer M9
+set top_supply_layer M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# One chain for each top clock, beside the slices' chains 0 to 15
+set scan_groups     {core_clk {16} apb_clk {17}}
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_enable     scan_en
+set scan_buffer     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+# M7 is the only signal layer over the slices, M8 and M9 carry power
+set place_density   0.50
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set max_routing_layer M7

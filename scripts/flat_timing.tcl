@@ -1,0 +1,98 @@
+# ============================================================================
+# flat_timing.tcl : one corner and mode of the flat top in OpenSTA
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(IPF_CORNER)
+set mode     $::env(IPF_MODE)
+set top_spef   $::env(IPF_TOP_SPEF)
+set slice_spef $::env(IPF_SLICE_SPEF)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The kit ships a second, later SIMPLE RVT FF view. The earlier one is the one
+# that the platform lists.
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+    }
+}
+foreach macro {fakeregfile_64x64 fakeram7_256x256 fakeram7_256x32} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# The slice module comes from its own netlist, so no abstract of it is read.
+read_verilog $::env(IPF_TOP_NETLIST)
+read_verilog $::env(IPF_SLICE_NETLIST)
+link_design ipf_top
+
+set slices [get_cells -filter "ref_name == ipf_slice" *]
+if {[llength $slices] == 0} {
+    error "flat_timing: ipf_top holds no ipf_slice"
+}
+if {$top_spef ne ""} {
+    read_spef $top_spef
+    foreach inst $slices {
+        read_spef -path [get_full_name $inst] $slice_spef
+    }
+    set ::clock_tree_built 1
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+read_sdc $::env(IPF_SDC)
+
+# The top SDC derates only its own typical-view SRAMs. The slices' register
+# files have a typical view too, and the slice SDC that gives them the 10%
+# derate is not read here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# Worst setup and hold
+# ----------------------------------------------------------------------------
+
+set failures 0
+set channel [open $::env(IPF_OUTPUT) w]
+puts $channel "Flat timing of ipf_top with [llength $slices] ipf_slice, $mode mode, $corner corner"
+puts $channel [format "%-12s %s" parasitics [expr {$top_spef ne "" ? "$top_spef, $slice_spef" : "none"}]]
+
+foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        puts [format "FAIL %-6s %-5s %-3s no constrained path" $mode $check $corner]
+        incr failures
+        continue
+    }
+    set path_end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set end   [get_full_name [$path_end pin]]
+    set ok [expr {$slack >= 0}]
+    if {!$ok} {
+        incr failures
+    }
+    puts [format "%-4s %-6s %-5s %-3s %8.1f ps  %s -> %s" [expr {$ok ? "PASS" : "FAIL"}] \
+        $mode $check $corner $slack $start $end]
+
+    sta::with_output_to_variable report [list report_checks -path_delay $delay -group_path_count 3 \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 1]
+    puts $channel ""
+    puts $channel [string repeat - 76]
+    puts $channel "$check, worst paths"
+    puts $channel [string repeat - 76]
+    puts $channel $report
+}
+close $channel
+
+puts [expr {$failures ? "FLAT TIMING FAIL ($failures)" : "FLAT TIMING PASS"}]
+exit [expr {$failures ? 1 : 0}]
