@@ -76,7 +76,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_256x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ipf_slice"
   ],
   "platform": "asap7",
   "flow": {

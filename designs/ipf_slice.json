@@ -47,10 +47,18 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=jumbo",
+      "+test=boundaries",
+      "+test=errors",
+      "+test=stalls",
+      "+test=apb",
+      "+test=resets",
+      "+test=mixed"
+    ],
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
   "model": "model/ipf_model.py",
