@@ -312,7 +312,10 @@ not have taken effect.
 
 While ``apb_rst_n`` is low ``apb_pready`` is low. An access that begins in the
 first cycle after ``apb_rst_n`` rises is served, with PREADY held low until a
-handshake that the reset interrupted has cleared.
+handshake that the reset interrupted has cleared. When both resets rise
+together, the APB side first acts at the fourth ``apb_clk`` edge, so an early
+access completes then, with PSLVERR or served depending on the phase of the
+two clocks.
 
 4. Integration
 ==============

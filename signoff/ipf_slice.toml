@@ -5,9 +5,12 @@
 include = "signoff/ipf_slice.limits.toml"
 design  = "designs/ipf_slice.json"
 
+[vars]
+database = "build/flow/ipf_slice/final.odb"
+
 [files]
 synth = "build/flow/ipf_slice/1_synth.v"
-odb   = "build/flow/ipf_slice/final.odb"
+odb   = "$database"
 gds   = "build/flow/ipf_slice/final.gds"
 
 # Modes
@@ -64,3 +67,18 @@ input_ns  = [0.0, 4.7]
 output_ns = [0.0, 4.7]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 2.0
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes  = ["func"]
+reason = "raw core reset into the slice's own reset synchronizer"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for SDFH and stitched after placement"
