@@ -98,3 +98,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for SDFH and stitched after placement"
+
+# Faults of the project's own checks
+[[fault]]
+patch   = "tests/faults/egress_valid_without_reset.patch"
+command = "scripts/check_fourstate"
+says    = "FOURSTATE FAIL"
