@@ -2,7 +2,7 @@
 # ipf_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/ipf_top.limits.toml"
+include = ["signoff/ipf_top.limits.toml", "signoff/ipf_top.power.toml"]
 design  = "design.json"
 
 [vars]
