@@ -16,20 +16,28 @@ without it.
 
 ## Status
 
-The design is not signed off. The table below is filled from the runs named
-beside each figure.
+The design is not signed off. Both levels are placed; clock tree, routing,
+GDS and the whole `signoff` run are open. The figures below come from commit
+c06bf58 and its successors up to this README's commit: the bench figures from
+`signoff run --only design,bench` on the RTL, the placed figures from the
+flow's detailed placement (runs/placed_levels.rst). Placed timing uses
+placement parasitics and the typical-only SRAM views, so it is an estimate.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk` | 943 ps at SS | open | |
-| Egress beats per 1,000 cycles | at least 995 | open | |
-| First input beat to first output beat | at most 10 cycles | open | |
-| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | open | |
-| Slice cells | about 22,000 | open | |
-| Top cells of its own | about 12,000 | open | |
-| Slice utilization | 52% | open | |
-| SLVT share of cells | at most 32% | open | |
+| Clock `core_clk`, setup at SS | 943 ps | +18.7 ps slice, +25.2 ps top (placed) | runs/placed_levels.rst |
+| Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
+| First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
+| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
+| Slice cells | about 22,000 | 19,828 synthesized, 20,613 placed | runs/placed_levels.rst |
+| Top cells of its own | about 12,000 | 7,374 synthesized, 10,424 placed | runs/placed_levels.rst |
+| Slice utilization | 52% on the routed slice | 47.8% placed | runs/placed_levels.rst |
+| SLVT share of cells | at most 32% | 13.0% slice, 15.7% top | runs/placed_levels.rst |
 | Static IR drop | 0.5% slice, 1.5% top | open | |
+| Top channels | at most 10 um | 9.07 um between slices | runs/placed_levels.rst |
+
+Both levels are below their planned cell counts with the sizing parameter at
+its planned value (two header contexts); nothing was added to reach them.
 
 ## Documents
 
