@@ -37,12 +37,31 @@ set slices [get_cells -filter "ref_name == ipf_slice" *]
 if {[llength $slices] == 0} {
     error "flat_timing: ipf_top holds no ipf_slice"
 }
+set missing {}
 if {$top_spef ne ""} {
     read_spef $top_spef
     foreach inst $slices {
         read_spef -path [get_full_name $inst] $slice_spef
     }
     set ::clock_tree_built 1
+
+    # A slice copy whose SPEF missed its path keeps its nets without
+    # parasitics, so every net with a load that has none fails the run.
+    sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        if {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        }
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $name
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -61,7 +80,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # Worst setup and hold
 # ----------------------------------------------------------------------------
 
-set failures 0
+set failures [llength $missing]
+if {$failures} {
+    puts "FAIL $mode $corner: [llength $missing] loaded nets without parasitics, [lrange $missing 0 3]"
+}
 set channel [open $::env(IPF_OUTPUT) w]
 puts $channel "Flat timing of ipf_top with [llength $slices] ipf_slice, $mode mode, $corner corner"
 puts $channel [format "%-12s %s" parasitics [expr {$top_spef ne "" ? "$top_spef, $slice_spef" : "none"}]]

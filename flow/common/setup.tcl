@@ -2,7 +2,7 @@
 # setup.tcl : session setup of every flow stage
 # ============================================================================
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(IPF_THREADS)] ? $::env(IPF_THREADS) : 4}]
 
 set root     $::env(IPF_ROOT)
 set platform $::env(PLATFORM_DIR)
@@ -10,6 +10,14 @@ set level    $::env(IPF_LEVEL)
 set corner   [expr {[info exists ::env(IPF_CORNER)] ? $::env(IPF_CORNER) : "SS"}]
 set reports  $::env(IPF_REPORTS)
 file mkdir $reports
+
+# A stage that repairs or reports several corners names them in IPF_CORNERS,
+# slow first, and its first corner becomes the session's corner.
+set corners {}
+if {[info exists ::env(IPF_CORNERS)]} {
+    set corners $::env(IPF_CORNERS)
+    set corner  [lindex $corners 0]
+}
 
 source $root/flow/$level/settings.tcl
 
@@ -19,15 +27,30 @@ source $root/flow/$level/settings.tcl
 
 suppress_message STA 1212
 
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        # The kit ships a second, later SIMPLE RVT FF view; the flow reads the
-        # one that the platform lists.
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+# The kit ships a second, later SIMPLE RVT FF view; the flow reads the one
+# that the platform lists.
+proc corner_cell_libs {view} {
+    global platform
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_2*]] 0]
+        }
     }
+    return $files
 }
-foreach lib $macro_libs {
-    read_liberty $lib
+
+if {[llength $corners] == 0} {
+    foreach lib [concat [corner_cell_libs $corner] $macro_libs] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$corners
+    foreach view $corners {
+        foreach lib [concat [corner_cell_libs $view] [corner_macro_libs $view]] {
+            read_liberty -corner $view $lib
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

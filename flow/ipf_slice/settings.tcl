@@ -6,7 +6,12 @@
 # Libraries
 # ----------------------------------------------------------------------------
 
-set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib]
+# The register file has one typical view, read at every corner
+proc corner_macro_libs {view} {
+    global platform
+    return [list $platform/lib/NLDM/fakeregfile_64x64.lib]
+}
+set macro_libs  [corner_macro_libs $corner]
 set store_macro fakeregfile_64x64
 
 # ----------------------------------------------------------------------------

@@ -6,12 +6,16 @@
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The slice enters as the abstract of its placed database, one view a corner
+# The slice enters as its abstract, one view a corner
 set slice_abstract $root/build/flow/ipf_slice/abstract
-set macro_libs [list \
-    $platform/lib/NLDM/fakeram7_256x256.lib \
-    $platform/lib/NLDM/fakeram7_256x32.lib \
-    $slice_abstract/ipf_slice_[string tolower $corner].lib]
+proc corner_macro_libs {view} {
+    global platform slice_abstract
+    return [list \
+        $platform/lib/NLDM/fakeram7_256x256.lib \
+        $platform/lib/NLDM/fakeram7_256x32.lib \
+        $slice_abstract/ipf_slice_[string tolower $view].lib]
+}
+set macro_libs [corner_macro_libs $corner]
 set slice_master    ipf_slice
 set template_macro  fakeram7_256x256
 set counter_macro   fakeram7_256x32

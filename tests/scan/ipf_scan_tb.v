@@ -179,7 +179,7 @@ module ipf_scan_tb;
                     end
                 end
                 if (match_chain >= 0) begin
-                    $display("FAIL chain %2d  %5d stages expected, %0d of %0d bits wrong: it carries chain %0d after %0d stages, %s",
+                    $display("FAIL chain %2d  %5d stages expected, %0d of %0d bits wrong: it carries chain %0d after %0d stages, %0s",
                              chain, length[chain], wrong, edges - length[chain] + 1, match_chain, match_delay,
                              match_inverted ? "inverted" : "true");
                 end else begin

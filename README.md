@@ -14,6 +14,8 @@ macros in two banks, because the platform release used here withdraws the
 128x64 two-port macro. The build makes a run-time copy of the ASAP7 platform
 without it.
 
+![The top level after placement: four slices along the south edge, the template SRAMs in the north band](runs/ipf_top_placed.png)
+
 ## Status
 
 The design is not signed off. Both levels are placed; clock tree, routing,
