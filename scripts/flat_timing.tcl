@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : one corner and mode of the flat top in OpenSTA
+# flat_timing.tcl : one corner and mode of flat timing
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
