@@ -421,7 +421,8 @@ a port path must be clocked within 30 ps of that mean at every corner.
 The insertion delay is budgeted below at the SS corner. The top's tree takes
 ``core_clk`` from its pin to the four slice clock pins and to the top's own
 registers, and each slice's tree takes it from the slice pin to its
-registers.
+registers. The slice figure allows for the eight macros' clock pins on the
+register tree and the clock gates of the wide registers.
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +432,9 @@ registers.
    * - Top tree, ``core_clk`` pin to a slice clock pin
      - 150
    * - Slice tree, slice clock pin to a register
-     - 150
+     - 250
    * - Whole insertion to any ``core_clk`` register
-     - 300
+     - 400
 
 The egress path from a register to a ``tx`` pin has 943 - 470 - 30 = 443 ps
 from the mean clock arrival. Clock-to-output (about 60 ps), the slice's output
