@@ -621,7 +621,7 @@ def run_latency():
 
 
 def run_jumbo():
-    run = Run("jumbo", 103, "trains of 9,000-byte frames at MTU 1,500")
+    run = Run("jumbo", 103, "trains of 9,000-byte frames at MTU 1,500, and trains beside a busy arbiter")
     rng = run.rng
     phase = run.phase()
     tunnels = tunnel_pool(rng, 8)
@@ -631,6 +631,22 @@ def run_jumbo():
         phase.commits.append((v6, ipv6_template(rng, 1500, tags=random_tags(rng, 2))))
         for i in range(6):
             run.frame(phase, s, v4 if (i + s) % 2 == 0 else v6, 9000)
+
+    # A train on each slice in turn, while 64-byte frames on the other slices
+    # and counter reads keep the arbiter busy
+    small = tunnel_pool(rng, 4, avoid=tunnels)
+    for train in range(4):
+        busy = run.phase()
+        if train == 0:
+            for tunnel in small:
+                busy.commits.append((tunnel, ipv4_template(rng, 1500, tags=[], ihl=5)))
+        for s in range(4):
+            if s == train:
+                for _ in range(10):
+                    run.frame(busy, s, rng.choice(tunnels[2 * s:2 * s + 2]), rng.randrange(1000, 9001))
+            else:
+                for _ in range(200):
+                    run.frame(busy, s, small[s], 64)
     return run
 
 
@@ -793,6 +809,22 @@ def run_errors():
         run.frame(phase, s, v4, 0, Ingress(1, 0x1))
         run.frame(phase, s, v6, 0, Ingress(2, 0xFF))
         good()
+
+    # Early ends behind a frame at MTU 68, back to back, where the first
+    # packet has three beats and the frame is closed before it leaves
+    tight = run.phase()
+    for s in range(4):
+        narrow = next(tunnels)
+        tight.commits.append((narrow, ipv4_template(rng, 68, tags=random_tags(rng, s % 3), ihl=5)))
+        for _ in range(6):
+            run.frame(tight, s, narrow, rng.randrange(100, 600))
+            length = rng.randrange(600, 2000)
+            run.frame(tight, s, narrow, length, Ingress.early(length, rng.randrange(100, 480)))
+
+        # Dropped frames longer than the store
+        run.frame(tight, s, drop_tunnels[0], 9000)
+        run.frame(tight, s, drop_tunnels[-1], 16383)
+        run.frame(tight, s, narrow, rng.randrange(100, 600))
     return run
 
 
@@ -904,7 +936,7 @@ def run_apb():
 
 
 def run_resets():
-    run = Run("resets", 108, "each reset in mid-traffic, alone and together")
+    run = Run("resets", 108, "each reset in mid-traffic, alone and together, and test mode")
     rng = run.rng
     tunnels = tunnel_pool(rng, 12)
 
@@ -926,6 +958,9 @@ def run_resets():
         for _ in range(2):
             run.frame(stalled, s, tunnels[3 * s], 6000)
     traffic(run.phase(gap=10, stall=10), 4, 3000)
+
+    # Test mode
+    traffic(run.phase(gap=10, stall=10), 6, 4000)
     return run
 
 

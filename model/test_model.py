@@ -259,3 +259,46 @@ def test_exact_end_is_normal():
     outcome = model.frame_outcome(ipv4_template(), 64, 4, beats_for(64))
     assert not outcome.aborted
     assert outcome.events == {"frame": 1, "fragment": 1, "drop": 0, "abort": 0}
+
+
+# ----------------------------------------------------------------------------
+# Stimulus that the bench relies on
+# ----------------------------------------------------------------------------
+
+STORE_BYTES = 128 * model.BEAT_BYTES
+
+
+def resolved(build):
+    run = build()
+    run.resolve()
+    return run
+
+
+def test_early_ends_at_mtu_68():
+    tight = resolved(gen_cases.run_errors).phases[1]
+    for frames in tight.frames:
+        cut = [frame for frame in frames if frame.outcome.aborted]
+        assert len(cut) == 6
+        for frame in cut:
+            packets = frame.outcome.packets
+            good = sum(bin(keep).count("1") for keep in frame.ingress.keeps())
+            assert model.egress_beats(packets[0]) == 3
+            assert len(packets) >= 3
+            assert good < 16 * model.BEAT_BYTES
+
+
+def test_dropped_frames_longer_than_the_store():
+    tight = resolved(gen_cases.run_errors).phases[1]
+    for frames in tight.frames:
+        long_drops = [frame for frame in frames if frame.outcome.dropped and frame.length > STORE_BYTES]
+        assert len(long_drops) == 2
+
+
+def test_busy_arbiter_trains():
+    run = resolved(gen_cases.run_jumbo)
+    for train, phase in enumerate(run.phases[1:]):
+        for s, frames in enumerate(phase.frames):
+            if s == train:
+                assert all(not frame.outcome.aborted and frame.outcome.packets for frame in frames)
+            else:
+                assert all(frame.length == 64 for frame in frames)

@@ -58,6 +58,9 @@ module ipf_tb;
     localparam int    QUIET_AFTER      = 8;
     localparam int    IRQ_CYCLES       = 5;
     localparam int    DRAIN_CYCLES     = 64;
+    localparam int    ADMIT_BEATS      = 16;
+    localparam int    LATENCY_CYCLES   = 8;
+    localparam int    JUMBO_CYCLES     = 316;
 
     // ------------------------------------------------------------------------
     // Clocks, resets and ports
@@ -210,6 +213,7 @@ module ipf_tb;
     int          drive_frame [4];
     int          drive_beat  [4];
     int          drive_hold  [4];
+    int          drive_ahead [4];
 
     // Scoreboards
     int          board_frame  [4];
@@ -223,11 +227,13 @@ module ipf_tb;
     longint      out_first [MAX_FRAMES];
     longint      out_last  [MAX_FRAMES];
     logic [31:0] frame_seen_id [MAX_FRAMES];
+    int          frame_sent_beats [MAX_FRAMES];
     int          frame_seen_switch [MAX_FRAMES];
     bit [MAX_GROUP_IDS-1:0] group_seen [MAX_GROUPS];
 
     // Egress activity of the current phase
     longint      egress_first [4];
+    longint      egress_second [4];
     longint      egress_last  [4];
     longint      egress_beats [4];
     longint      egress_bytes [4];
@@ -344,6 +350,13 @@ module ipf_tb;
 
     function automatic int packet_beats(int f, int k);
         return (frame_header_bytes(f) + packet_length(k) + 31) / 32;
+    endfunction
+
+    function automatic int frame_egress_beats(int f);
+        int beats;
+        beats = 0;
+        for (int k = frame_first_packet(f); k < frame_first_packet(f) + frame_packets(f); k++) beats += packet_beats(f, k);
+        return beats;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -485,12 +498,29 @@ module ipf_tb;
         rx_tvalid[s] <= 1;
     endtask
 
+    // A first beat is taken only while the frame ahead has at most 16 egress beats left
+    function automatic void check_admission(int s);
+        int ahead;
+        int left;
+        ahead = drive_ahead[s];
+        if (!checks_on || ahead < 0) return;
+        left = frame_egress_beats(ahead) - frame_sent_beats[ahead];
+        if (left > ADMIT_BEATS) begin
+            fail($sformatf("slice %0d: frame %0d admitted while frame %0d has %0d egress beats left",
+                           s, drive_frame[s], ahead, left));
+        end
+    endfunction
+
     task automatic drive_slice(int s);
         bit taken;
         taken = rx_tvalid[s] && rx_tready[s];
 
         if (taken) begin
-            if (drive_beat[s] == 0) in_first[drive_frame[s]] = cycle;
+            if (drive_beat[s] == 0) begin
+                in_first[drive_frame[s]] = cycle;
+                check_admission(s);
+                drive_ahead[s] = drive_frame[s];
+            end
             if (rx_tlast[s]) begin
                 drive_busy[s] = 0;
             end else begin
@@ -507,6 +537,7 @@ module ipf_tb;
             rx_tvalid[s] <= 0;
             drive_busy[s] = 0;
             drive_next[s] = drive_stop[s];
+            drive_ahead[s] = -1;
             return;
         end
 
@@ -662,6 +693,7 @@ module ipf_tb;
             end
         end
 
+        frame_sent_beats[f]++;
         if (beat == 0 && index == 0) out_first[f] = cycle;
         if (!last) begin
             board_beat[s]++;
@@ -698,6 +730,7 @@ module ipf_tb;
         if (!taken) return;
 
         if (egress_beats[s] == 0) egress_first[s] = cycle;
+        if (egress_beats[s] == 1) egress_second[s] = cycle;
         egress_last[s] = cycle;
         egress_beats[s]++;
         egress_bytes[s] += $countones(tx_tkeep[s]);
@@ -1288,10 +1321,27 @@ module ipf_tb;
                 $display("ipf_tb: slice %0d frame %0d (L %0d, header %0d bytes): first beat after %0d cycles",
                          s, f, frame_length(f), frame_header_bytes(f), latency);
                 if (latency > worst) worst = latency;
+
+                // Alone in the block, a request never meets a write-back cycle
+                if (latency > LATENCY_CYCLES) begin
+                    fail($sformatf("slice %0d frame %0d: first beat after %0d cycles, over the budget of %0d",
+                                   s, f, latency, LATENCY_CYCLES));
+                end
             end
         end
         $display("FIGURE first_beat_latency_cycles %0d", worst);
     endtask
+
+    // Back to back with egress ready, a beat leaves every cycle. The count starts at the
+    // second beat, because an idle slice sends its first beat before it loads the frame.
+    function automatic void check_sustained(int s, string what);
+        longint span;
+        span = egress_last[s] - egress_second[s] + 1;
+        $display("ipf_tb: %s: slice %0d sent %0d beats in %0d cycles", what, s, egress_beats[s], egress_last[s] - egress_first[s] + 1);
+        if (egress_beats[s] - 1 != span) begin
+            fail($sformatf("%s: slice %0d sent %0d egress beats in the %0d cycles after its first", what, s, egress_beats[s] - 1, span));
+        end
+    endfunction
 
     task automatic test_jumbo();
         longint worst;
@@ -1304,9 +1354,30 @@ module ipf_tb;
                 $display("ipf_tb: slice %0d frame %0d (header %0d bytes, %0d packets): %0d cycles",
                          s, f, frame_header_bytes(f), frame_packets(f), span);
                 if (span > worst) worst = span;
+                if (span > JUMBO_CYCLES) begin
+                    fail($sformatf("slice %0d frame %0d: last beat %0d cycles after the first, over %0d", s, f, span, JUMBO_CYCLES));
+                end
             end
+
+            check_sustained(s, "jumbo train");
         end
         $display("FIGURE jumbo_cycles %0d", worst);
+
+        // Each slice's train while the others and counter reads keep the arbiter busy
+        for (int train = 0; train < 4; train++) begin
+            phase_program(1 + train);
+            phase_start(1 + train, 4'hF);
+            traffic_done = 0;
+            fork
+                begin
+                    wait_idle(4'hF, phase_limit(1 + train), "busy arbiter");
+                    traffic_done = 1;
+                end
+                background_apb(1 + train);
+            join
+            check_sustained(train, "train beside a busy arbiter");
+            phase_finish(1 + train, "busy arbiter");
+        end
     endtask
 
     task automatic test_boundaries();
@@ -1317,6 +1388,7 @@ module ipf_tb;
 
     task automatic test_errors();
         run_phase(0, "errors");
+        run_phase(1, "early ends back to back");
         check_interrupts();
     endtask
 
@@ -1766,6 +1838,14 @@ module ipf_tb;
         both_reset_pulse();
         repeat (6) @(posedge apb_clk);
         check_reset_values("after the last reset");
+
+        // Test mode: both resets bypass their synchronizers, and traffic runs as usual
+        test_mode = 1;
+        both_reset_pulse();
+        settle_after_reset();
+        check_reset_values("after both resets in test mode");
+        run_phase(6, "test mode");
+        test_mode = 0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1782,7 +1862,7 @@ module ipf_tb;
         case (name)
             "workload":   return 60.0;
             "latency":    return 60.0;
-            "jumbo":      return 40.0;
+            "jumbo":      return 60.0;
             "boundaries": return 400.0;
             "errors":     return 300.0;
             "stalls":     return 200.0;
@@ -1831,11 +1911,13 @@ module ipf_tb;
             drive_frame[s] = 0;
             drive_beat[s] = 0;
             drive_hold[s] = 0;
+            drive_ahead[s] = -1;
             board_frame[s] = 0;
             board_end[s] = 0;
             board_packet[s] = 0;
             board_beat[s] = 0;
             egress_first[s] = 0;
+            egress_second[s] = 0;
             egress_last[s] = 0;
             egress_beats[s] = 0;
             egress_bytes[s] = 0;
@@ -1846,6 +1928,7 @@ module ipf_tb;
             out_first[f] = 0;
             out_last[f] = 0;
             frame_seen_id[f] = 0;
+            frame_sent_beats[f] = 0;
             frame_seen_switch[f] = 0;
         end
         clear_expectations();
