@@ -15,7 +15,7 @@ THREADS     := 4
 export IPF_ROOT FLOW_HOME
 
 .PHONY: test all help platform synth-slice synth-top slice top ci pin-order abstract \
-        images check-no-128x64 FORCE
+        images check-no-128x64 slice-final top-final layout routed-images FORCE
 FORCE:
 
 all: slice top images
@@ -25,6 +25,9 @@ help:
 	@echo "slice                  slice through detailed placement, timing, abstract, checks"
 	@echo "top                    top through detailed placement on the slice abstract"
 	@echo "images                 layout pictures of both placed levels under runs/"
+	@echo "slice-final            slice to GDS, then its abstract from the routed slice"
+	@echo "top-final              top to GDS on the routed slice's abstract"
+	@echo "layout                 both levels to GDS and the routed pictures under runs/"
 	@echo "platform               run-time copy of the ASAP7 platform"
 	@echo "synth-slice synth-top  ORFS synthesis of one level"
 	@echo "pin-order              regenerate the slice pin-order file"
@@ -36,10 +39,12 @@ help:
 
 # A stamp holds the hashes of its inputs and the settings given in $(2). It is
 # rewritten only when they change, so a rule that depends on it reruns on a
-# change of content and never on a change of date alone.
+# change of content and never on a change of date alone. Paths are taken
+# relative to the checkout, so that another checkout on the same build folder
+# writes the same stamp.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) ; printf '%s\n' $(2) ; } > $@.new
+	@{ sha256sum $(patsubst $(IPF_ROOT)/%,%,$(1)) ; printf '%s\n' $(2) ; } > $@.new
 	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "inputs changed: $@" ; fi
 endef
 
@@ -75,6 +80,14 @@ platform: $(PLATFORM_DIR)/config.mk
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The slice abstract that the top is built on. The routed slice's, which the
+# hand-off and sign-off read, stands in abstract/. One taken from an earlier
+# stage (ABSTRACT_STAGE, see below) stands in a folder of its own, so that it
+# never replaces the routed one.
+ABSTRACT_STAGE     ?= 6_detail_place
+IPF_SLICE_ABSTRACT := $(BUILD)/ipf_slice/abstract$(if $(filter-out final,$(ABSTRACT_STAGE)),_$(ABSTRACT_STAGE))
+export IPF_SLICE_ABSTRACT
+
 # Units that belong to the slice. The top reads the slice as a black box, so
 # their files stay out of its synthesis.
 SLICE_UNITS := ipf_slice ipf_ingress ipf_header_ctx ipf_planner \
@@ -88,8 +101,7 @@ IPF_SLICE_VERILOG := $(SLICE_TOP) \
   $(filter-out $(IPF_ROOT)/rtl/ipf_slice.v $(IPF_ROOT)/rtl/ipf_top.v,$(RTL_FILES))
 IPF_TOP_VERILOG   := $(TOP_TOP) \
   $(filter-out $(IPF_ROOT)/rtl/ipf_top.v $(patsubst %,$(IPF_ROOT)/rtl/%.v,$(SLICE_UNITS)),$(RTL_FILES))
-IPF_SLICE_ABSTRACT := $(BUILD)/ipf_slice/abstract
-export IPF_SLICE_VERILOG IPF_TOP_VERILOG IPF_SLICE_ABSTRACT
+export IPF_SLICE_VERILOG IPF_TOP_VERILOG
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, unless it is
 # barred here. The platform sets DONT_USE_CELLS itself, so this list goes on
@@ -137,14 +149,15 @@ OPENROAD = IPF_LEVEL=$(1) IPF_INPUT=$(2) IPF_OUTPUT=$(3) IPF_REPORTS=$(BUILD)/$(
            IPF_CORNER=$(or $(5),SS) /usr/bin/time -f "elapsed %e s, peak %M kB" \
            openroad -no_init -threads $(THREADS) -exit $(4)
 
-# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) other inputs
+# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) other inputs,
+# $(6) environment of the stage
 define flow_stage
-$(BUILD)/$(1)/$(2).stamp: $(4) FORCE
-	$$(call stamp,$(3) $(4) $(5) $(COMMON_TCL) flow/$(1)/settings.tcl flow/$(1)/func.sdc)
+$(BUILD)/$(1)/$(2).stamp: $(4) $(5) FORCE
+	$$(call stamp,$(3) $(4) $(5) $(COMMON_TCL) flow/$(1)/settings.tcl flow/$(1)/func.sdc,$(6))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$(call OPENROAD,$(1),$(4),$$@,$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+	$(6) $$(call OPENROAD,$(1),$(4),$$@,$(3)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 	test -s $$@
 endef
 
@@ -162,11 +175,63 @@ $(eval $(call flow_stage,ipf_top,4_scan,flow/common/scan_swap.tcl,$(BUILD)/ipf_t
 $(eval $(call flow_stage,ipf_top,5_global_place,flow/common/global_place.tcl,$(BUILD)/ipf_top/4_scan.odb,flow/common/scan_stitch.tcl))
 $(eval $(call flow_stage,ipf_top,6_detail_place,flow/common/detail_place.tcl,$(BUILD)/ipf_top/5_global_place.odb))
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+# The tree and the global route repair at SS and FF in one session. Routing
+# takes 6 threads, so the two levels can run side by side.
+ROUTE_THREADS := 6
+REPAIR_ENV    := IPF_CORNERS="SS FF" IPF_THREADS=$(THREADS)
+ROUTE_ENV     := IPF_CORNERS="SS FF" IPF_THREADS=$(ROUTE_THREADS)
+TREE_TCL      := flow/common/clock_util.tcl flow/common/stage_report.tcl
+
+# The top's repair reads the slice views of both corners
+VIEWS_ipf_slice :=
+VIEWS_ipf_top   := $(IPF_SLICE_ABSTRACT)/ipf_slice_ss.lib $(IPF_SLICE_ABSTRACT)/ipf_slice_ff.lib
+
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),7_clock_tree,flow/common/clock_tree.tcl,$(BUILD)/$(level)/6_detail_place.odb,$(TREE_TCL) $(VIEWS_$(level)),$(REPAIR_ENV))))
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(level)/7_clock_tree.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(level)/8_global_route.odb,$(VIEWS_$(level)),$(ROUTE_ENV))))
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
+
+# GDS from the final DEF with the platform's layer map, the cells kept as
+# instances. The layer file names its LEFs relative to the DEF's folder, or
+# the stream loses its vias with only a warning. The register files and SRAMs
+# have no GDS and stay empty cells.
+CELL_LEFS     := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+CELL_GDS      := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+                 asap7sc7p5t_28_SL_220121a.gds)
+MACRO_LEFS_ipf_slice := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LEFS_ipf_top   := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                        $(IPF_SLICE_ABSTRACT)/ipf_slice.lef
+MACRO_GDS_ipf_slice  :=
+MACRO_GDS_ipf_top    := $(BUILD)/ipf_slice/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/klayout.lyt --lef-files $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(BUILD)/$*
+	cd $(BUILD)/$* && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" -rd seal_file= -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee logs/gds.log
+	test -s $@
+
+# The top streams the routed slice into each of its four copies
+$(BUILD)/ipf_top/final.gds: $(BUILD)/ipf_slice/final.gds
+
+STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route final
+
 pin-order:
 	scripts/gen_pin_order rtl/ipf_slice.v flow/ipf_slice/pin_order.txt
 
 # Stage shortcuts, for example make ipf_slice-2_floorplan
-STAGE_NAMES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
+STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
 
@@ -186,19 +251,28 @@ $(foreach level,ipf_slice ipf_top,\
 # Slice abstract
 # ----------------------------------------------------------------------------
 
-# LEF from the placed slice and one timing model a corner, each in its own
-# session with the sign-off constraints
-ABSTRACT_INPUT := $(BUILD)/ipf_slice/6_detail_place.odb
+# LEF and one timing model a corner, each in its own session with the sign-off
+# constraints. CI takes it from the placed slice. The final top takes it from
+# the routed slice and its extracted parasitics (ABSTRACT_STAGE=final), which
+# the layout targets below set.
+ABSTRACT_INPUT := $(BUILD)/ipf_slice/$(ABSTRACT_STAGE).odb
+ABSTRACT_SPEF  := $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/ipf_slice/final.spef)
+ABSTRACT_ENV    = IPF_SDC=flow/ipf_slice/func.sdc $(if $(ABSTRACT_SPEF),IPF_SPEF=$(ABSTRACT_SPEF)) \
+                  $(if $(filter-out 6_detail_place,$(ABSTRACT_STAGE)),IPF_TREE_BUILT=1)
 
-$(IPF_SLICE_ABSTRACT)/ipf_slice.lef $(IPF_SLICE_ABSTRACT)/ipf_slice_ss.lib &: $(ABSTRACT_INPUT) flow/common/abstract.tcl
-	@mkdir -p $(IPF_SLICE_ABSTRACT)
-	IPF_SDC=flow/ipf_slice/func.sdc $(call OPENROAD,ipf_slice,$<,$@,flow/common/abstract.tcl,SS) \
+$(IPF_SLICE_ABSTRACT)/abstract.stamp: $(ABSTRACT_INPUT) FORCE
+	$(call stamp,$(ABSTRACT_INPUT) $(ABSTRACT_SPEF) flow/common/abstract.tcl $(COMMON_TCL) \
+	  flow/ipf_slice/settings.tcl flow/ipf_slice/func.sdc,$(ABSTRACT_STAGE))
+
+$(IPF_SLICE_ABSTRACT)/ipf_slice.lef $(IPF_SLICE_ABSTRACT)/ipf_slice_ss.lib &: $(IPF_SLICE_ABSTRACT)/abstract.stamp
+	@mkdir -p $(IPF_SLICE_ABSTRACT) $(BUILD)/ipf_slice/logs
+	$(ABSTRACT_ENV) $(call OPENROAD,ipf_slice,$(ABSTRACT_INPUT),$(IPF_SLICE_ABSTRACT)/ipf_slice.lef,flow/common/abstract.tcl,SS) \
 	  2>&1 | tee $(BUILD)/ipf_slice/logs/abstract_ss.log
 	test -s $(IPF_SLICE_ABSTRACT)/ipf_slice.lef && test -s $(IPF_SLICE_ABSTRACT)/ipf_slice_ss.lib
 
-$(IPF_SLICE_ABSTRACT)/ipf_slice_%.lib: $(ABSTRACT_INPUT) flow/common/abstract.tcl
-	@mkdir -p $(IPF_SLICE_ABSTRACT)
-	IPF_SDC=flow/ipf_slice/func.sdc $(call OPENROAD,ipf_slice,$<,$@,flow/common/abstract.tcl,$(shell echo $* | tr a-z A-Z)) \
+$(IPF_SLICE_ABSTRACT)/ipf_slice_%.lib: $(IPF_SLICE_ABSTRACT)/abstract.stamp
+	@mkdir -p $(IPF_SLICE_ABSTRACT) $(BUILD)/ipf_slice/logs
+	$(ABSTRACT_ENV) $(call OPENROAD,ipf_slice,$(ABSTRACT_INPUT),$@,flow/common/abstract.tcl,$(shell echo $* | tr a-z A-Z)) \
 	  2>&1 | tee $(BUILD)/ipf_slice/logs/abstract_$*.log
 	test -s $@
 
@@ -225,6 +299,18 @@ ci: $(BUILD)/ipf_slice/reports/5_global_place_timing.txt
 	scripts/check_placed ipf_slice $(BUILD)/ipf_slice/5_global_place.odb flow/ipf_slice/func.sdc flow/ipf_slice/shift.sdc
 	scripts/check_floorplan ipf_slice $(BUILD)/ipf_slice/5_global_place.odb
 
+# Both levels to GDS. The routed slice gives the abstract that the top is
+# built on, so the top's stages run in a second make with that abstract.
+slice-final: $(BUILD)/ipf_slice/final.gds
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=final abstract
+
+top-final: slice-final
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=final $(BUILD)/ipf_top/final.gds
+	scripts/check_no_128x64 $(BUILD)/ipf_top/final.v $(BUILD)/ipf_slice/final.v
+
+layout: top-final
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=final routed-images
+
 # Layout pictures of the placed levels, rendered without a display
 IMAGE_WIDTH_ipf_slice := 800
 IMAGE_WIDTH_ipf_top   := 2000
@@ -235,6 +321,17 @@ runs/%_placed.png: $(BUILD)/%/6_detail_place.odb flow/common/save_image.tcl
 	test -s $@
 
 images: runs/ipf_slice_placed.png runs/ipf_top_placed.png
+
+# Pictures of the routed levels, small enough to commit
+ROUTED_WIDTH_ipf_slice := 800
+ROUTED_WIDTH_ipf_top   := 1200
+
+runs/%_routed.png: $(BUILD)/%/final.odb flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen IPF_INPUT=$< IPF_OUTPUT=$@ IPF_IMAGE_WIDTH=$(ROUTED_WIDTH_$*) \
+	  openroad -no_init -threads $(THREADS) -exit flow/common/save_image.tcl
+	test -s $@
+
+routed-images: runs/ipf_slice_routed.png runs/ipf_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Tests

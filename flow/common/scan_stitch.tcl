@@ -190,3 +190,136 @@ proc stitch_scan_chains {groups scan_in scan_out buffer_master report_file} {
     }
     close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Stitching again by clock leaf
+# ----------------------------------------------------------------------------
+
+# The SI pin and the output-side pin that follow a net along a chain, through
+# the buffers that repair put on it
+proc chain_next {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list $iterm $current]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+
+# Reorder each chain so that flops on one clock leaf follow each other, leaves
+# in serpentine order. Neighbours on one leaf see no clock skew, so the shift
+# paths need few hold buffers.
+proc restitch_by_leaf {chains scan_in scan_out band_height} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set band  [expr {round($band_height * $dbu)}]
+    set moved 0
+    foreach chain $chains {
+        # Members in their present order, and the pins at each end
+        set head_net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+        set members {}
+        set net $head_net
+        set first_net ""
+        while {[llength [set found [chain_next $net]]] == 2} {
+            lassign $found si si_net
+            if {$first_net eq ""} {
+                set first_net $si_net
+            }
+            lappend members [$si getInst]
+            set net [[[$si getInst] findITerm QN] getNet]
+        }
+        if {[llength $members] == 0} {
+            error "restitch: chain $chain has no flops"
+        }
+        set out_name "$scan_out\[$chain\]"
+        set tail_loads {}
+        foreach iterm [[[[lindex $members end] findITerm QN] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [leads_to_port $iterm $out_name]} {
+                lappend tail_loads $iterm
+            }
+        }
+        if {[llength $tail_loads] != 1} {
+            error "restitch: chain $chain does not end on its scan output"
+        }
+
+        # Leaves in serpentine order, flops on a leaf by location
+        set keyed {}
+        foreach inst $members {
+            set leaf [clock_driver [$inst findITerm CLK]]
+            lassign [$leaf getLocation] lx ly
+            lassign [$inst getLocation] x y
+            set row [expr {$ly / $band}]
+            set along [expr {$row % 2 ? -$lx : $lx}]
+            lappend keyed [list $row $along [$leaf getName] $x $y $inst]
+        }
+        set ordered {}
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 3 $keyed]]] {
+            lappend ordered [lindex $item end]
+        }
+
+        foreach inst $members {
+            [$inst findITerm SI] disconnect
+        }
+        set previous $first_net
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set tail [lindex $tail_loads 0]
+        $tail disconnect
+        $tail connect $previous
+        incr moved [llength $ordered]
+    }
+    puts "restitch: $moved flops in [llength $chains] chains ordered by clock leaf"
+}
+
+# Whether a load pin reaches the named output port through buffers alone
+proc leads_to_port {iterm port_name} {
+    set inst [$iterm getInst]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port_name} {
+                return 1
+            }
+        }
+        set next ""
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq "" || [llength [$net getITerms]] != 2} {
+            return 0
+        }
+        set inst $next
+    }
+    return 0
+}
+
+# The clock buffer or gate that drives a flop's clock pin
+proc clock_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    error "restitch: [[$iterm getInst] getName] has an undriven clock"
+}

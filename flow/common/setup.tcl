@@ -61,12 +61,22 @@ read_db $::env(IPF_INPUT)
 
 # The flow reads the functional constraints with scan_en free. A check names
 # its own file in IPF_SDC and reads it as sign-off does.
-if {[info exists ::env(IPF_SDC)]} {
-    read_sdc $::env(IPF_SDC)
-} else {
+proc constraint_file {} {
+    global root level
+    if {[info exists ::env(IPF_SDC)]} {
+        return $::env(IPF_SDC)
+    }
     set ::flow_scan_en_free 1
-    read_sdc $root/flow/$level/func.sdc
+    return $root/flow/$level/func.sdc
 }
+read_sdc [constraint_file]
 source $platform/setRC.tcl
+
+# Once a tree exists and parasitics are loaded, the constraints are read again
+# so that the port budgets count from the mean register arrival.
+proc read_constraints_after_tree {} {
+    set ::clock_tree_built 1
+    read_sdc [constraint_file]
+}
 
 set_dont_use $dont_use

@@ -76,6 +76,10 @@ set scan_out_port   scan_out
 set scan_enable     scan_en
 set scan_buffer     BUFx2_ASAP7_75t_L
 
+# After the tree, chains are ordered by clock leaf, leaves in serpentine bands
+# of this height in um
+set scan_band       10.0
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
@@ -84,3 +88,49 @@ set place_density   0.62
 set signal_layers   M2-M6
 set clock_layers    M4-M6
 set max_routing_layer M6
+
+# Global-route capacity taken off each layer, as in the platform
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# Fill cells without signal metal, so that they go in after routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree buffers are SLVT, the fastest flavour, to keep the insertion short.
+# Each clock gate and each stand-in buffer for a group of ungated registers
+# starts a branch, and delay buffers of about 16 ps bring the branches
+# together. The stand-ins are RVT like the gates, so that branches balanced at
+# SS stay close at FF.
+#
+# Registers fed straight from an input port are clocked ahead of the mean at
+# SS, inside the 30 ps that the port budgets allow, because every ps of lead
+# saves hold buffers at the pins. The rx_ registers on the south edge lead by
+# 20 ps, because their setup slack is large. The tpl_ return registers on the
+# north edge lead by 10 ps only, because the top's return bus to the farthest
+# slice pays for the lead.
+set clock_port             core_clk
+set other_clock_ports      {}
+set block_masters          {}
+set sram_clock_pins        {fakeregfile_64x64 {rclk wclk}}
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_branch_buffer    BUFx12_ASAP7_75t_R
+set clock_delay_buffer     BUFx2_ASAP7_75t_SL
+set clock_sram_buffer      BUFx12_ASAP7_75t_SL
+set clock_balance_step     16.0
+set clock_port_lead        {south 20.0 north 10.0}
+set clock_cluster_size     30
+set clock_cluster_diameter 40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Flat timing reads hold inside a block a few ps worse than the block alone
+set setup_margin           10.0
+set hold_margin            5.0
+set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}

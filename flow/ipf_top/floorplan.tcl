@@ -39,6 +39,27 @@ foreach inst $slices {
     $inst setPlacementStatus FIRM
 }
 
+# The slice abstract blocks M1 to M6 over its rows only, which leaves a strip
+# at each side of the slice open. The strips are blocked here, so that the
+# top routes only on M7 over the slices.
+foreach inst $slices {
+    set box [$inst getBBox]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        set layer [$obstruction getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} {
+            continue
+        }
+        set west [expr {[$box xMin] + [$obstruction xMin]}]
+        set east [expr {[$box xMin] + [$obstruction xMax]}]
+        if {$west > [$box xMin]} {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $west [$box yMax]
+        }
+        if {$east < [$box xMax]} {
+            odb::dbObstruction_create $block $layer $east [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # North band
 # ----------------------------------------------------------------------------

@@ -22,12 +22,15 @@ set_case_analysis 0 [get_ports test_mode]
 
 # The implementation flow sets flow_scan_en_free and leaves scan_en free, so
 # that its tree is built and the shift paths are repaired for hold. Its paths
-# then get the ten core cycles that the 10 ns shift clock gives them.
+# then get the ten core cycles that the 10 ns shift clock gives them. Its
+# paths into apb_clk registers would otherwise take the one-cycle crossing
+# bound below, which shift never uses, so they get the ten cycles as a bound.
 if {![info exists ::flow_scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold   9 -from [get_ports scan_en]
+    set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
 # ----------------------------------------------------------------------------

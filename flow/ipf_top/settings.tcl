@@ -6,8 +6,12 @@
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The slice enters as its abstract, one view a corner
+# The slice enters as its abstract, one view a corner. The make file names the
+# folder, the routed slice's unless an earlier stage's is asked for.
 set slice_abstract $root/build/flow/ipf_slice/abstract
+if {[info exists ::env(IPF_SLICE_ABSTRACT)]} {
+    set slice_abstract $::env(IPF_SLICE_ABSTRACT)
+}
 proc corner_macro_libs {view} {
     global platform slice_abstract
     return [list \
@@ -85,6 +89,10 @@ set scan_out_port   scan_out
 set scan_enable     scan_en
 set scan_buffer     BUFx2_ASAP7_75t_L
 
+# After the tree, chains are ordered by clock leaf, leaves in serpentine bands
+# of this height in um
+set scan_band       10.0
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
@@ -94,3 +102,43 @@ set place_density   0.50
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set max_routing_layer M7
+
+# Global-route capacity taken off each layer, as in the platform
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Fill cells without signal metal, so that they go in after routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The slice clock pins get a branch of their own, a balanced tree of buffers
+# in the channel 2 um above the slices. The top's own registers hang on a
+# trunk beside it, which is delayed once so that they meet the slices'
+# registers, whose insertion the slice views give. Below that trunk the
+# branches are built as in the slice.
+set clock_port             core_clk
+set other_clock_ports      {apb_clk}
+set block_masters          {ipf_slice}
+set sram_clock_pins        {fakeram7_256x256 {clk} fakeram7_256x32 {clk}}
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_branch_buffer    BUFx12_ASAP7_75t_R
+set clock_delay_buffer     BUFx2_ASAP7_75t_SL
+set clock_sram_buffer      BUFx12_ASAP7_75t_SL
+set clock_block_buffer     BUFx16f_ASAP7_75t_SL
+set clock_block_offset     2.0
+set clock_balance_step     16.0
+set clock_port_lead        {south 0.0 north 0.0}
+set clock_cluster_size     30
+set clock_cluster_diameter 40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin           10.0
+set hold_margin            5.0
+set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}

@@ -1,0 +1,177 @@
+# ============================================================================
+# clock_tree.tcl : clock tree, balancing and multi-corner repair
+# ============================================================================
+
+source $::env(IPF_ROOT)/flow/common/setup.tcl
+source $root/flow/common/floorplan_util.tcl
+source $root/flow/common/clock_util.tcl
+source $root/flow/common/stage_report.tcl
+source $root/flow/common/scan_stitch.tcl
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire estimate (51 ohm/um) is for M2 to M3. The tree is
+# routed on M5, which has 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAMs on a macro tree of their own and clocks them well
+# before the registers. They are taken off the net here and hung on the
+# register tree once it is built.
+set sram_pins {}
+foreach {master pins} $sram_clock_pins {
+    foreach inst [find_masters_instances $master] {
+        foreach pin $pins {
+            lappend sram_pins [$inst findITerm $pin]
+            [$inst findITerm $pin] disconnect
+        }
+    }
+}
+puts "clock_tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+# Each clock gate starts a branch of its own and is moved to the middle of its
+# registers. The ungated registers hang on a buffer that stands in for a gate,
+# so that every branch starts one cell below the trunk.
+set clock_net  [[$block findBTerm $clock_port] getNet]
+set trunk      $clock_net
+set tree_nets  [list [$clock_net getName]]
+
+# At the top the slice clock pins get a branch of their own, built by hand as a
+# balanced tree along the channel above the slices, and the top's own
+# registers a trunk of their own beside it, so that the delay that balances
+# the two is inserted once.
+if {[llength $block_masters] > 0} {
+    set slice_net [move_to_buffer $clock_net [block_clock_pins $clock_net $block_masters] \
+        $clock_block_buffer clock_slices]
+    build_block_tree $slice_net $clock_block_buffer $clock_block_offset
+    set trunk [move_to_buffer $clock_net [branch_pins $clock_net] $clock_branch_buffer clock_core]
+    lappend tree_nets [$trunk getName]
+}
+
+set gates {}
+foreach iterm [$trunk getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        set gated_net [[$inst findITerm GCLK] getNet]
+        lassign [centroid [net_sinks $gated_net]] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend tree_nets [$gated_net getName]
+    }
+}
+set free_count 0
+dict for {name iterms} [free_groups $trunk] {
+    lappend tree_nets [[move_to_buffer $trunk $iterms $clock_branch_buffer clock_$name] getName]
+    incr free_count
+}
+puts "clock_tree: [llength $gates] gated branches and $free_count free branches"
+
+foreach other $other_clock_ports {
+    lappend tree_nets [[[$block findBTerm $other] getNet] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+repair_clock_inverters
+
+# The branch nets are listed, so that the builder keeps the branch buffers and
+# builds a tree below each gate. It does not balance the branches, which is
+# done below.
+clock_tree_synthesis \
+    -clk_nets                     [join $tree_nets " "] \
+    -buf_list                     $clock_buffers \
+    -root_buf                     $clock_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size         $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_branches $trunk $reports/7_clock_branches_built.txt
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the
+# input of the nearest free branch. It is then clocked two tree levels ahead
+# of the registers, which covers most of its 50 ps input hold time without delay
+# cells. Its inputs lose that time from their setup slack, which is large.
+hang_srams $sram_pins [standin_buffers $trunk] $clock_sram_buffer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# Gated branches are brought to the latest branch of the trunk, then the top's
+# own trunk to the slices, whose registers lie behind their clock insertion.
+balance_branches $trunk $clock_delay_buffer $clock_balance_step $clock_port_lead
+if {[llength $block_masters] > 0} {
+    balance_blocks [[$block findInst clock_slices_buffer] findITerm A] \
+        [[$block findInst clock_core_buffer] findITerm A] $block_masters $clock_delay_buffer $clock_balance_step
+}
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed. They are
+# stitched again so that flops on one leaf follow each other, which removes
+# most of the clock skew from the shift paths and with it their hold buffers.
+restitch_by_leaf [concat {*}[dict values $scan_groups]] $scan_in_port $scan_out_port $scan_band
+
+estimate_parasitics -placement
+report_branches $trunk $reports/7_clock_branches.txt
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port budgets and repair
+# ----------------------------------------------------------------------------
+
+read_constraints_after_tree
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold repair may use the delay cells, which the platform bars with the rest
+# of its *xp* cells. Each gives two to four times a buffer's delay for its
+# area.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $hold_cells
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_branches $trunk $reports/7_clock_branches_repaired.txt
+report_stage 7_clock_tree "placement estimate, clock wires on $clock_wire_layer"
+write_db $::env(IPF_OUTPUT)

@@ -1,0 +1,548 @@
+# ============================================================================
+# clock_util.tcl : procedures of the clock tree stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Net queries
+# ----------------------------------------------------------------------------
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc block_clock_pins {net masters} {
+    set found {}
+    foreach iterm [net_sinks $net] {
+        if {[[[$iterm getInst] getMaster] getName] in $masters} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Every sink of the net except the inputs of branch buffers made here
+proc branch_pins {net} {
+    set found {}
+    foreach iterm [net_sinks $net] {
+        if {![string match clock_*_buffer [[$iterm getInst] getName]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc free_register_pins {net} {
+    set found {}
+    foreach iterm [branch_pins $net] {
+        if {![is_gate [$iterm getInst]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Ungated register clock pins in groups: registers that an input port feeds
+# through buffers alone, by the edge of their port, and the rest by quadrant
+proc free_groups {trunk} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+    set free {}
+    foreach iterm [free_register_pins $trunk] {
+        dict set free [[$iterm getInst] getName] $iterm
+    }
+
+    set groups [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set edge [expr {[[$bterm getBBox] yMin] < $middle_y ? "south" : "north"}]
+        set pending [list $net]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending current]
+            foreach iterm [net_sinks $current] {
+                set inst [$iterm getInst]
+                set output [$inst findITerm Y]
+                if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                } elseif {[dict exists $free [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+                    dict lappend groups port_$edge [dict get $free [$inst getName]]
+                    dict unset free [$inst getName]
+                }
+            }
+        }
+    }
+
+    lassign [centroid [dict values $free]] middle_x middle_y
+    dict for {name iterm} $free {
+        lassign [[$iterm getInst] getLocation] x y
+        set quadrant [expr {($x < $middle_x ? 0 : 1) + ($y < $middle_y ? 0 : 2)}]
+        dict lappend groups free_$quadrant $iterm
+    }
+    return $groups
+}
+
+# Register and macro clock pins below a net, through the tree's buffers and
+# inverters but not through clock gates
+proc tree_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [net_sinks $current] {
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {![is_gate $inst]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Clock gates below a net, through buffers and inverters
+proc tree_gates {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [net_sinks $current] {
+            set inst [$iterm getInst]
+            if {[is_gate $inst]} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Move the pins onto a new net behind a new buffer at their centroid
+proc move_to_buffer {net iterms master_name name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}[centroid $iterms]
+    $buffer setPlacementStatus PLACED
+    return $branch
+}
+
+# A balanced tree of buffers from a branch net to the block clock pins on it,
+# in the channel just above the pins. The pins are split by x into halves
+# until one is left, each half getting a buffer at the middle of its pins, so
+# that every pin sees the same wire lengths when the blocks are in a row. A
+# half of one pin has its buffer right above that pin.
+proc build_block_tree {net master_name offset} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu    [$block getDbUnitsPerMicron]
+    set pins {}
+    set top 0
+    foreach iterm [net_sinks $net] {
+        set box [$iterm getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    set y [expr {$top + round($offset * $dbu)}]
+
+    # The stand-in driving the net becomes the root, at the middle of all pins
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root [$iterm getInst]
+        }
+    }
+    set sorted [lsort -integer -index 0 $pins]
+    $root setLocation [expr {([lindex $sorted 0 0] + [lindex $sorted end 0]) / 2}] $y
+    split_block_pins $net $sorted $master $y
+    puts "clock_tree: [llength $pins] block clock pins on a balanced tree"
+}
+
+proc split_block_pins {net sorted master y} {
+    set block [ord::get_db_block]
+    if {[llength $sorted] == 1} {
+        return
+    }
+    set half [expr {[llength $sorted] / 2}]
+    set index 0
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set buffer [odb::dbInst_create $block $master "[$net getName]_$index"]
+        set part_net [odb::dbNet_create $block "[$net getName]_$index"]
+        $part_net setSigType CLOCK
+        foreach pair $part {
+            set iterm [lindex $pair 1]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part_net
+        $buffer setLocation [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}] $y
+        $buffer setPlacementStatus PLACED
+        split_block_pins $part_net $part $master $y
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Latencies
+# ----------------------------------------------------------------------------
+
+# Rising clock arrival at a pin, in ps, at one corner: late (max) or early
+# (min). The pin's arrival property is not used, because it takes the worst
+# over the corners and, at the top, over the paths that the crossing
+# exceptions start on the clock network.
+proc clock_arrival_at {pin view side} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[lindex $tag 1] ne $view || [string first "(clock prop)" $tag] < 0} {
+            continue
+        }
+        set value [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || ($side eq "max" ? $value > $found : $value < $found)} {
+            set found $value
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Mean late arrival at the slow corner and early arrival at the fast corner,
+# in ps, of clock pins
+proc mean_arrival {iterms} {
+    global corners
+    sta::worst_slack_cmd max
+    set late  0.0
+    set early 0.0
+    set count 0
+    foreach iterm $iterms {
+        set pin [get_pins -quiet [get_full_name_of $iterm]]
+        if {$pin eq ""} {
+            continue
+        }
+        set slow [clock_arrival_at $pin [lindex $corners 0] max]
+        set fast [clock_arrival_at $pin [lindex $corners end] min]
+        if {$slow eq "" || $fast eq ""} {
+            continue
+        }
+        set late  [expr {$late + $slow}]
+        set early [expr {$early + $fast}]
+        incr count
+    }
+    if {$count == 0} {
+        return {0.0 0.0 0}
+    }
+    return [list [expr {$late / $count}] [expr {$early / $count}] $count]
+}
+
+proc arrival_range {iterms} {
+    global corners
+    set low  1e9
+    set high -1e9
+    foreach iterm $iterms {
+        set pin [get_pins -quiet [get_full_name_of $iterm]]
+        if {$pin ne ""} {
+            set value [clock_arrival_at $pin [lindex $corners 0] max]
+            if {$value ne ""} {
+                set low  [expr {min($low, $value)}]
+                set high [expr {max($high, $value)}]
+            }
+        }
+    }
+    return [list $low $high]
+}
+
+proc get_full_name_of {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock insertion of a hardened block at the slow corner, in ps: the rising
+# max clock-tree arc of its Liberty view, which is its latest register. Its
+# min arc is its SRAMs, which are clocked early on purpose.
+proc block_insertion {master_name pin_name} {
+    global corner
+    foreach lib [corner_macro_libs $corner] {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {![regexp "cell *\\(\"?$master_name\"?\\)" $text]} {
+            continue
+        }
+        regexp {time_unit *: *"1(ps|ns)"} $text -> unit
+        set start [string first "pin(\"$pin_name\")" $text]
+        set at [string first "timing_type : max_clock_tree_path" $text $start]
+        if {$start < 0 || $at < 0} {
+            error "clock_tree: no clock-tree arc on $master_name/$pin_name in $lib"
+        }
+        regexp -start $at {cell_rise\(scalar\) *\{\s*values\("([-0-9.eE]+)"\)} $text -> value
+        return [expr {$value * ($unit eq "ns" ? 1000.0 : 1.0)}]
+    }
+    error "clock_tree: no Liberty view of $master_name"
+}
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# Branches of a trunk: {input iterm, sinks} for each gate and each stand-in
+# buffer of ungated registers
+proc trunk_branches {trunk} {
+    set branches {}
+    foreach gate [tree_gates $trunk] {
+        lappend branches [list [$gate findITerm CLK] [tree_sinks [[$gate findITerm GCLK] getNet]]]
+    }
+    foreach buffer [standin_buffers $trunk] {
+        lappend branches [list [$buffer findITerm A] [tree_sinks [[$buffer findITerm Y] getNet]]]
+    }
+    return $branches
+}
+
+proc standin_buffers {trunk} {
+    set found {}
+    set pending [list $trunk]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [net_sinks $current] {
+            set inst [$iterm getInst]
+            if {[regexp {^clock_(free|port)_\w+_buffer$} [$inst getName]]} {
+                lappend found $inst
+            } elseif {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Bring each branch to the latest one by a chain of delay buffers at its
+# input. The chain length comes from the shortfall and the delay that one
+# buffer added in the pass before, so that a few timing updates serve every
+# branch. Branches of input-port registers aim earlier by the lead that the
+# dict gives for their edge.
+proc balance_branches {trunk delay_master step lead} {
+    set branches [trunk_branches $trunk]
+    set target -1e9
+    foreach branch $branches {
+        set target [expr {max($target, [lindex [mean_arrival [lindex $branch 1]] 0])}]
+    }
+    set added 0
+    set increments [dict create]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inserted 0
+        foreach branch $branches {
+            lassign $branch input sinks
+            set name [[$input getInst] getName]
+            set aim $target
+            if {[regexp {^clock_port_(\w+)_buffer$} $name -> edge]} {
+                set aim [expr {$target - [dict get $lead $edge]}]
+            }
+            set mean [lindex [mean_arrival $sinks] 0]
+            set increment [expr {[dict exists $increments $name] ? [dict get $increments $name] : $step}]
+            set count [expr {int(floor(($aim - $mean) / $increment + 0.5))}]
+            for {set i 0} {$i < $count} {incr i} {
+                delay_pin $input $delay_master
+            }
+            if {$count > 0} {
+                dict set increments $name [list $mean $count]
+                incr inserted $count
+            }
+        }
+        if {$inserted == 0} {
+            break
+        }
+        incr added $inserted
+        estimate_parasitics -placement
+
+        # Delay of one buffer in each branch that got some, for the next pass
+        foreach branch $branches {
+            lassign $branch input sinks
+            set name [[$input getInst] getName]
+            if {[dict exists $increments $name] && [llength [dict get $increments $name]] == 2} {
+                lassign [dict get $increments $name] before count
+                set after [lindex [mean_arrival $sinks] 0]
+                dict set increments $name [expr {max(($after - $before) / $count, 2.0)}]
+            }
+        }
+    }
+    puts [format "clock_tree: %d delay buffers balance %d branches to %.1f ps" $added [llength $branches] $target]
+}
+
+# Bring the top's own registers to the slices' registers, which lie the
+# block's insertion behind its clock pin
+proc balance_blocks {slice_input core_input masters delay_master step} {
+    global clock_port
+    set slice_net [[[$slice_input getInst] findITerm Y] getNet]
+    set insertion [block_insertion [lindex $masters 0] $clock_port]
+    set added 0
+    set increment $step
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set slices [expr {[lindex [mean_arrival [tree_sinks $slice_net]] 0] + $insertion}]
+        set core [lindex [mean_arrival [core_registers $core_input]] 0]
+        set count [expr {int(floor(abs($slices - $core) / $increment + 0.5))}]
+        if {$count == 0} {
+            break
+        }
+        set input [expr {$core < $slices ? $core_input : $slice_input}]
+        for {set i 0} {$i < $count} {incr i} {
+            delay_pin $input $delay_master
+        }
+        incr added $count
+        estimate_parasitics -placement
+        set after_slices [expr {[lindex [mean_arrival [tree_sinks $slice_net]] 0] + $insertion}]
+        set after_core [lindex [mean_arrival [core_registers $core_input]] 0]
+        set moved [expr {$core < $slices ? $after_core - $core : $after_slices - $slices}]
+        set increment [expr {max($moved / $count, 2.0)}]
+        set slices $after_slices
+        set core $after_core
+    }
+    puts [format "clock_tree: %d delay buffers, slices %.1f ps (%.1f ps inside), top registers %.1f ps" \
+        $added $slices $insertion $core]
+}
+
+proc core_registers {core_input} {
+    set output [[$core_input getInst] findITerm Y]
+    set registers {}
+    set pending [list [$output getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [net_sinks $current] {
+            set inst [$iterm getInst]
+            if {[is_gate $inst] || [is_repeater $inst]} {
+                set out [expr {[is_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
+            } else {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+# One delay buffer in front of a pin, beside it
+proc delay_pin {iterm delay_master} {
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [get_full_name_of $iterm]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clock_delay -net_name clock_delay
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+proc hang_srams {sram_pins standins master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set sources {}
+    foreach buffer $standins {
+        if {[string match clock_free_* [$buffer getName]]} {
+            lappend sources $buffer
+        }
+    }
+    array set by_inst {}
+    foreach iterm $sram_pins {
+        lappend by_inst([[$iterm getInst] getName]) $iterm
+    }
+    set index 0
+    foreach name [lsort [array names by_inst]] {
+        set pins $by_inst($name)
+        set box [[lindex $pins 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best 1e18
+        foreach source $sources {
+            lassign [$source getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $source
+            }
+        }
+        set buffer [odb::dbInst_create $block $master clock_sram_buffer_$index]
+        set net [odb::dbNet_create $block clock_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "clock_tree: $index SRAMs hung above the free branches"
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+proc report_branches {trunk file_name} {
+    set channel [open $file_name w]
+    puts $channel [format "%-48s %6s %9s %9s %9s %9s" branch sinks ss_mean ss_min ss_max ff_mean]
+    foreach branch [trunk_branches $trunk] {
+        lassign $branch input sinks
+        lassign [mean_arrival $sinks] late early count
+        lassign [arrival_range $sinks] low high
+        puts $channel [format "%-48s %6d %9.1f %9.1f %9.1f %9.1f" [[$input getInst] getName] $count \
+            $late $low $high $early]
+    }
+    close $channel
+}
