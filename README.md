@@ -18,25 +18,47 @@ without it.
 
 ## Status
 
-The design is not signed off. Both levels are placed; clock tree, routing,
-GDS and the whole `signoff` run are open. The figures below come from commit
-c06bf58 and its successors up to this README's commit: the bench figures from
-`signoff run --only design,bench` on the RTL, the placed figures from the
-flow's detailed placement (runs/placed_levels.rst). Placed timing uses
-placement parasitics and the typical-only SRAM views, so it is an estimate.
+The design is not signed off. What is closed and what is open is listed
+below; the figures come from the commits of this README's history named in
+each source.
+
+Closed:
+- The specification, the interface and the review table, with the four cases
+  of the second review settled (DR-18 to DR-21).
+- RTL of both levels and a self-checking bench of nine runs that passes at
+  both levels, with mutants (top 28 of 30 and 20 of 20, slice 28 of 30 and
+  18 of 20) and coverage (100% of lines, over 99% of branches) in CI.
+- Both levels placed at SS with positive setup slack; the slice through
+  clock tree, global and detailed routing with no router violation.
+- Logic sign-off checks on the placed levels: size, equiv, rtl, gatesim,
+  crossings and structure pass at both levels.
+
+Open:
+- The slice's first routed database misses setup by 12 ps and hold by 2 ps,
+  has one overloaded tie cell and clashing names of the clock delay cells
+  (runs/slice_signoff_trial.rst); these stand in signoff/pending.
+- Slice GDS, DRC, LVS, IR drop; the top's clock tree, routing and GDS; the
+  whole `signoff` run at both levels; flat timing on routed netlists.
+- An APB access four `apb_clk` edges after a core reset ends gets PSLVERR at
+  about a third of the clock phases, where the interface specification
+  (section 3.4) says it is served; the bench's fixed seed does not show it.
+- The slice clock tree reads 225 ps mean insertion at SS, within the 250 ps
+  budget of the specification (section 7).
+
+The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | +18.7 ps slice, +25.2 ps top (placed) | runs/placed_levels.rst |
+| Clock `core_clk`, setup at SS | 943 ps | slice -12.4 ps routed (21 endpoints); top +25.2 ps placed | runs/slice_signoff_trial.rst, runs/placed_levels.rst |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
-| Slice cells | about 22,000 | 19,828 synthesized, 20,613 placed | runs/placed_levels.rst |
+| Slice cells | about 22,000 | 19,828 synthesized, 23,268 after routing | runs/placed_levels.rst, runs/slice_clock_tree.rst |
 | Top cells of its own | about 12,000 | 7,374 synthesized, 10,424 placed | runs/placed_levels.rst |
-| Slice utilization | 52% on the routed slice | 47.8% placed | runs/placed_levels.rst |
-| SLVT share of cells | at most 32% | 13.0% slice, 15.7% top | runs/placed_levels.rst |
+| Slice utilization | 52% on the routed slice | 51.3% routed, taps not counted (3,466.8 um2 over 8,626.7 um2 of core less 1,872.6 um2 of macros) | runs/slice_signoff_trial.rst |
+| SLVT share of cells | at most 32% | 9.8% slice, 7.5% top, 9.5% in all (placed) | scripts/check_slvt |
 | Static IR drop | 0.5% slice, 1.5% top | open | |
-| Top channels | at most 10 um | 9.07 um between slices | runs/placed_levels.rst |
+| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band | scripts/check_channels |
 
 Both levels are below their planned cell counts with the sizing parameter at
 its planned value (two header contexts); nothing was added to reach them.
