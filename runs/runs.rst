@@ -63,6 +63,15 @@ The runs are listed below, one row each.
      - 0.10
      - not run
      - 3,120 (47.4%)
+   * - `Slice sign-off trial <slice_signoff_trial.rst>`_
+     - ipf_slice
+     - detailed route (sign-off timing and layout)
+     - -12.4
+     - -127
+     - -1.7 (FF)
+     - 0 at global route
+     - 0 router violations
+     - 3,467 (51.3% without taps)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and
