@@ -85,3 +85,32 @@ The main figures of this run are given below.
      - 8,626.7 um2
    * - Wire length
      - 195,520 um
+
+5. Whole run on the routed slice and its GDS
+--------------------------------------------
+
+The final database and GDS of the next slice route (0 router violations,
+global route overflow 0) were given to a whole ``signoff run
+signoff/ipf_slice.toml``. Its results are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench, coverage, mutants, size, placement, grid,
+       macros, routing, drc, lvs, corners, sdc, constrained, exceptions
+   * - open (pending)
+     - slack (setup -12.2 ps at SS on 2 endpoints, hold -0.1 ps on one scan
+       input), electrical (the tie cell), parasitics, power and ir (the name
+       clash)
+   * - fail
+     - gatesim, equiv, rtl, structure and crossings (the final netlist does
+       not read, for the name clash), clocks (63.2 ps clock-pin slew at TT
+       on 6 of 4,512 pins), record (no runs/signoff.csv)
+   * - not applicable
+     - frozen, antenna, rebuilt, levels, goals, faults
+
+The verdict was SIGNOFF FAIL. The cell area was 3,313.6 um2 and the wire
+length 200,130 um.

@@ -34,11 +34,14 @@ Closed:
   crossings and structure pass at both levels.
 
 Open:
-- The slice's first routed database misses setup by 12 ps and hold by 2 ps,
-  has one overloaded tie cell and clashing names of the clock delay cells
-  (runs/slice_signoff_trial.rst); these stand in signoff/pending.
-- Slice GDS, DRC, LVS, IR drop; the top's clock tree, routing and GDS; the
-  whole `signoff` run at both levels; flat timing on routed netlists.
+- The whole `signoff` run on the routed slice and its GDS passes DRC, LVS,
+  routing, placement, grid, macros, timing constraints, bench, coverage and
+  mutants, and fails on setup (-12.2 ps, 2 endpoints), clock-pin slew
+  (63 ps on 6 pins), an overloaded tie cell and clashing names of the clock
+  delay cells, which stop the netlist-based checks, power and IR. Each
+  stands in signoff/pending (runs/slice_signoff_trial.rst).
+- The top's clock tree, routing and GDS; its whole `signoff` run; flat
+  timing on routed netlists.
 - An APB access four `apb_clk` edges after a core reset ends gets PSLVERR at
   about a third of the clock phases, where the interface specification
   (section 3.4) says it is served; the bench's fixed seed does not show it.
