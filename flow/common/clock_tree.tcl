@@ -107,11 +107,11 @@ report_branches $trunk $reports/7_clock_branches_built.txt
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# input of the nearest free branch. It is then clocked two tree levels ahead
-# of the registers, which covers most of its 50 ps input hold time without delay
-# cells. Its inputs lose that time from their setup slack, which is large.
-hang_srams $sram_pins [standin_buffers $trunk] $clock_sram_buffer
+# Each SRAM gets a clock buffer of its own. Where its inputs have setup slack
+# to spare, it is clocked two tree levels ahead of the registers, which covers
+# most of its 50 ps input hold time without delay cells. Elsewhere it is
+# clocked with the registers.
+hang_srams $sram_pins [standin_buffers $trunk] $clock_sram_buffer $sram_clock_level
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

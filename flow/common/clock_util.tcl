@@ -216,7 +216,7 @@ proc split_block_pins {net sorted master y} {
     set half [expr {[llength $sorted] / 2}]
     set index 0
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set buffer [odb::dbInst_create $block $master "[$net getName]_$index"]
+        set buffer [odb::dbInst_create $block $master "[$net getName]_${index}_buffer"]
         set part_net [odb::dbNet_create $block "[$net getName]_$index"]
         $part_net setSigType CLOCK
         foreach pair $part {
@@ -479,20 +479,30 @@ proc delay_pin {iterm delay_master} {
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins [get_full_name_of $iterm]] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
 }
 
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
 
-proc hang_srams {sram_pins standins master_name} {
+# Each SRAM gets a clock buffer of its own beside its clock pins. At the
+# branch level it is driven from the input of the nearest free branch, two
+# tree levels ahead of the registers. At the leaf level it is driven from the
+# input of the nearest leaf buffer of a free branch, so it is clocked with the
+# registers.
+proc hang_srams {sram_pins standins master_name level} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set sources {}
     foreach buffer $standins {
-        if {[string match clock_free_* [$buffer getName]]} {
+        if {![string match clock_free_* [$buffer getName]]} {
+            continue
+        }
+        if {$level eq "branch"} {
             lappend sources $buffer
+        } else {
+            lappend sources {*}[leaf_buffers [[$buffer findITerm Y] getNet]]
         }
     }
     array set by_inst {}
@@ -527,7 +537,35 @@ proc hang_srams {sram_pins standins master_name} {
         $buffer setPlacementStatus PLACED
         incr index
     }
-    puts "clock_tree: $index SRAMs hung above the free branches"
+    puts "clock_tree: $index SRAMs hung at the $level level of the free branches"
+}
+
+# Buffers below a net that drive register clock pins
+proc leaf_buffers {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [net_sinks $current] {
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {![is_repeater $inst] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set drives_registers 0
+            foreach load [net_sinks [$output getNet]] {
+                if {![is_repeater [$load getInst]]} {
+                    set drives_registers 1
+                }
+            }
+            if {$drives_registers} {
+                lappend leaves $inst
+            } else {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $leaves
 }
 
 # ----------------------------------------------------------------------------

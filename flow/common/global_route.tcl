@@ -39,9 +39,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

@@ -105,6 +105,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # together. The stand-ins are RVT like the gates, so that branches balanced at
 # SS stay close at FF.
 #
+# The register files are clocked at the branch level, two tree levels ahead
+# of the registers, because their inputs have over 200 ps of setup slack and
+# need 50 ps of hold.
+#
 # Registers fed straight from an input port are clocked ahead of the mean at
 # SS, inside the 30 ps that the port budgets allow, because every ps of lead
 # saves hold buffers at the pins. The rx_ registers on the south edge lead by
@@ -115,6 +119,7 @@ set clock_port             core_clk
 set other_clock_ports      {}
 set block_masters          {}
 set sram_clock_pins        {fakeregfile_64x64 {rclk wclk}}
+set sram_clock_level       branch
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -130,7 +135,11 @@ set clock_cluster_diameter 40
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Flat timing reads hold inside a block a few ps worse than the block alone
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+# After the global route the margins grow, because the extracted routes read
+# setup about 20 ps worse than the global-route estimate.
 set setup_margin           10.0
 set hold_margin            5.0
+set route_setup_margin     30.0
+set route_hold_margin      8.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}

@@ -117,11 +117,14 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # in the channel 2 um above the slices. The top's own registers hang on a
 # trunk beside it, which is delayed once so that they meet the slices'
 # registers, whose insertion the slice views give. Below that trunk the
-# branches are built as in the slice.
+# branches are built as in the slice. The SRAMs are clocked with the
+# registers, because the grant reaches their address from the farthest slice
+# in one cycle.
 set clock_port             core_clk
 set other_clock_ports      {apb_clk}
 set block_masters          {ipf_slice}
 set sram_clock_pins        {fakeram7_256x256 {clk} fakeram7_256x32 {clk}}
+set sram_clock_level       leaf
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -141,4 +144,6 @@ set clock_cluster_diameter 40
 
 set setup_margin           10.0
 set hold_margin            5.0
+set route_setup_margin     30.0
+set route_hold_margin      8.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
