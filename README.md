@@ -40,8 +40,12 @@ Open:
   (63 ps on 6 pins), an overloaded tie cell and clashing names of the clock
   delay cells, which stop the netlist-based checks, power and IR. Each
   stands in signoff/pending (runs/slice_signoff_trial.rst).
-- The top's clock tree, routing and GDS; its whole `signoff` run; flat
-  timing on routed netlists.
+- The top is through its clock tree and global route, where it misses setup
+  by 127 ps at SS (TNS -863 ps) with 170 ps of skew among its own
+  registers, against +11 ps after the tree with placement parasitics
+  (build reports of the top's clock and global-route stages, not yet
+  recorded in runs/). Its detailed route, GDS and whole `signoff` run, and
+  flat timing on routed netlists, remain.
 - An APB access four `apb_clk` edges after a core reset ends gets PSLVERR at
   about a third of the clock phases, where the interface specification
   (section 3.4) says it is served; the bench's fixed seed does not show it.
