@@ -179,8 +179,8 @@ $(eval $(call flow_stage,ipf_top,6_detail_place,flow/common/detail_place.tcl,$(B
 # Clock tree, routing and final views
 # ----------------------------------------------------------------------------
 
-# The tree and the global route repair at SS and FF in one session. Routing
-# takes 6 threads, so the two levels can run side by side.
+# The tree, the global route and the routed level repair at SS and FF in one
+# session. Routing takes 6 threads, so the two levels can run side by side.
 ROUTE_THREADS := 6
 REPAIR_ENV    := IPF_CORNERS="SS FF" IPF_THREADS=$(THREADS)
 ROUTE_ENV     := IPF_CORNERS="SS FF" IPF_THREADS=$(ROUTE_THREADS)
@@ -197,7 +197,14 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(level)/8_global_route.odb,$(VIEWS_$(level)),$(ROUTE_ENV))))
 $(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
+  $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV))))
+
+# Parasitics of the routes, in a session of their own
+$(BUILD)/%/9_detail_route.spef: $(BUILD)/%/9_detail_route.odb flow/common/extract.tcl
+	$(call OPENROAD,$*,$<,$@,flow/common/extract.tcl) 2>&1 | tee $(BUILD)/$*/logs/9_extract.log
+	test -s $@
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_route_repair.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
 
 # GDS from the final DEF with the platform's layer map, the cells kept as
 # instances. The layer file names its LEFs relative to the DEF's folder, or
@@ -225,7 +232,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 # The top streams the routed slice into each of its four copies
 $(BUILD)/ipf_top/final.gds: $(BUILD)/ipf_slice/final.gds
 
-STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route final
+STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route 9_route_repair final
 
 pin-order:
 	scripts/gen_pin_order rtl/ipf_slice.v flow/ipf_slice/pin_order.txt

@@ -10,8 +10,14 @@ platform, with 4 threads. Timing is at SS (0.63 V, 100 C) with placement
 parasitics, the scan flops in place, 5% derates (10% on the typical-only
 SRAM views) and 30 ps setup and 8 ps hold uncertainty. Hold is read with
 ideal clocks, before any tree, so it only shows that no path is short by
-construction. Overflow is the global placement overflow at its end. No run
-has reached routing, so no DRC count exists yet.
+construction. Overflow is the global placement overflow at its end.
+
+From the clock tree on, timing is taken at SS and FF in one session with
+propagated clocks: the placement estimate after the tree, the global-route
+parasitics after global route and the extracted parasitics (one SPEF read
+for each corner) after detailed route. WNS and TNS are setup at SS, and hold
+is the worse of SS and FF. Overflow is then the global route's, and the DRC
+count is the detailed router's violations at its end.
 
 The runs are listed below, one row each.
 
@@ -63,6 +69,51 @@ The runs are listed below, one row each.
      - 0.10
      - not run
      - 3,120 (47.4%)
+   * - `Slice clock tree <slice_clock_tree.rst>`_, SRAMs with the registers
+     - ipf_slice
+     - clock tree
+     - +10.0
+     - 0.0
+     - +9.1
+     - not run
+     - not run
+     - not kept
+   * - `Slice clock tree <slice_clock_tree.rst>`_, chains by leaf
+     - ipf_slice
+     - clock tree
+     - +10.8
+     - 0.0
+     - +5.1
+     - not run
+     - not run
+     - 3,290 (49.7%)
+   * - `Routed slice <slice_routed.rst>`_, margins 10 / 5 ps
+     - ipf_slice
+     - detailed route
+     - -12.2
+     - -22.4
+     - -0.3
+     - 0
+     - 0
+     - 3,314 (50.2%)
+   * - `Routed slice <slice_routed.rst>`_, margins 30 / 8 ps
+     - ipf_slice
+     - detailed route
+     - +6.2
+     - 0.0
+     - -4.5
+     - 0
+     - 0
+     - 3,329 (50.4%)
+   * - `Routed slice <slice_routed.rst>`_, margins 30 / 15 ps
+     - ipf_slice
+     - GDS and abstract
+     - +15.2
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 3,380 (51.2%)
    * - `Slice sign-off trial <slice_signoff_trial.rst>`_
      - ipf_slice
      - detailed route (sign-off timing and layout)

@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_inst findITerm SE] connect $scan_enable_net
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     $scan_inst rename $name
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
 
     incr swapped
     incr count($twin_name)
