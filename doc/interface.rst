@@ -306,7 +306,10 @@ The outcome is fixed wherever two requests meet on one address or resource.
 An access whose setup phase is at one of the first two ``apb_clk`` edges
 after ``core_rst_n`` rises, or earlier while ``core_rst_n`` is low, completes with PSLVERR set and read data zero, and has
 no effect. An access whose setup phase is at the fourth edge after the rise
-or later is served, and one at the third edge may be either. An access in progress when ``core_rst_n`` falls completes
+or later is served, and one at the third edge may be either. The ready flag
+behind this rule rises nine ``core_clk`` cycles after the rise at most, so
+the rule holds at the specified ``core_clk`` period and at any period up to
+1.1 ns. An access in progress when ``core_rst_n`` falls completes
 with PSLVERR set and read data zero, and a write that it carried may or may
 not have taken effect.
 

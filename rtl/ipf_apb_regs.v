@@ -124,19 +124,19 @@ module ipf_apb_regs (
     // Ready after core reset
     // ------------------------------------------------------------------------
 
-    reg [3:0] ready_count;
+    reg [2:0] ready_count;
 
-    // Ready rises 12 cycles after the timed reset releases, between one and
-    // two apb_clk periods after core_rst_n rises. Through the synchronizer
-    // this makes accesses from the fourth apb_clk edge on succeed and those
-    // at the first two fail.
+    // Ready rises six cycles after the timed reset releases, 7.5 to 8.5 ns
+    // after core_rst_n rises, so it is in the synchronizer by the second
+    // apb_clk edge at every phase of the two clocks. Accesses from the fourth
+    // edge on then succeed, and those at the first two fail.
     always @(posedge core_clk) begin
         if (core_reset) begin
-            ready_count <= 4'd0;
+            ready_count <= 3'd0;
             ready       <= 1'b0;
         end else if (!ready) begin
-            ready_count <= ready_count + 4'd1;
-            ready       <= (ready_count == 4'd11);
+            ready_count <= ready_count + 3'd1;
+            ready       <= (ready_count == 3'd5);
         end
     end
 

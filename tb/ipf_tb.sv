@@ -1097,20 +1097,18 @@ module ipf_tb;
     endtask
 
     // Resets change at least 40 ps away from every clock edge, so the bench's checks never race them
-    function automatic bit near_edge();
-        longint now_ps;
+    function automatic bit near_edge(longint time_ps);
         longint core_ps;
         longint apb_ps;
-        now_ps = longint'($realtime / 1ps);
-        core_ps = now_ps % core_total_ps;
-        apb_ps = (now_ps - longint'(apb_phase_ns * 1000.0)) % 5000;
+        core_ps = time_ps % core_total_ps;
+        apb_ps = (time_ps - longint'(apb_phase_ns * 1000.0)) % 5000;
         if (apb_ps < 0) apb_ps += 5000;
         return core_ps < 40 || core_total_ps - core_ps < 40 || (core_ps > core_low_ps - 40 && core_ps < core_low_ps + 40)
             || apb_ps < 40 || apb_ps > 4960;
     endfunction
 
     task automatic async_moment();
-        while (near_edge()) #(37ps);
+        while (near_edge(longint'($realtime / 1ps))) #(37ps);
     endtask
 
     task automatic core_reset_pulse();
@@ -1720,25 +1718,58 @@ module ipf_tb;
         reg_expect(REG_IRQ_ENABLE, 0, 32'hFF);
     endtask
 
-    // An access whose setup is at the given apb_clk edge after core_rst_n rises
-    task automatic access_after_core_reset(int edge_number);
-        logic [31:0] rdata;
-        bit          error;
-        bit          interrupted;
-        @(posedge apb_clk);
-        #($urandom_range(500, 9000) * 1ps);
-        async_moment();
+    // Core reset released apb_ps after an apb_clk edge and 60 to 200 ps after
+    // or before a core_clk edge. Each apb_clk period moves the release against
+    // core_clk by 10 ns modulo the core_clk period, so a few edges find one.
+    task automatic core_reset_released_at(int apb_ps, bit after_core_edge, output int core_ps);
+        longint fall_ps;
+        longint rise_ps;
+        int     edges;
+        edges = 0;
+        forever begin
+            @(posedge apb_clk);
+            fall_ps = longint'($realtime / 1ps) + longint'(apb_ps);
+            rise_ps = fall_ps + longint'(RESET_NS * 1000.0);
+            core_ps = int'((rise_ps - core_low_ps) % core_total_ps);
+            if (after_core_edge ? (core_ps >= 60 && core_ps <= 200)
+                                : (core_ps >= core_total_ps - 200 && core_ps <= core_total_ps - 60)) begin
+                if (!near_edge(fall_ps) && !near_edge(rise_ps)) break;
+            end
+            edges++;
+            if (edges > 200) begin
+                fail($sformatf("no apb_clk edge gives a core reset release %0d ps after it and %0s a core_clk edge",
+                               apb_ps, after_core_edge ? "just after" : "just before"));
+                finish_run();
+            end
+        end
+        #(apb_ps * 1ps);
         core_rst_n = 0;
         #(RESET_NS * 1ns);
         core_rst_n = 1;
         clear_expectations();
+    endtask
+
+    // A write whose setup is at the given apb_clk edge after core_rst_n rises
+    task automatic access_after_core_reset(int edge_number, int apb_ps, bit after_core_edge, output bit error);
+        logic [31:0] rdata;
+        logic [31:0] enable;
+        bit          interrupted;
+        int          core_ps;
+        string       what;
+        core_reset_released_at(apb_ps, after_core_edge, core_ps);
         repeat (edge_number - 1) @(posedge apb_clk);
         apb_access(1, REG_IRQ_ENABLE, 32'h3C, 4'hF, rdata, error, interrupted);
         settle_after_reset();
-        if (edge_number <= 2 && !error) fail($sformatf("write with setup at edge %0d after the core reset: no PSLVERR", edge_number));
-        if (edge_number >= 4 && error) fail($sformatf("write with setup at edge %0d after the core reset: PSLVERR", edge_number));
-        reg_expect(REG_IRQ_ENABLE, error ? 32'h0 : 32'h3C, 32'hFF);
-        reg_write(REG_IRQ_ENABLE, 0);
+        what = $sformatf("write with setup at edge %0d after core_rst_n rose %0d ps after apb_clk and %0d ps after core_clk",
+                         edge_number, apb_ps, core_ps);
+        if (edge_number <= 2 && !error) fail({what, ": no PSLVERR"});
+        if (edge_number >= 4 && error) fail({what, ": PSLVERR"});
+
+        // Every core reset clears IRQ_ENABLE, so it shows whether the write took effect
+        reg_read(REG_IRQ_ENABLE, enable);
+        if (enable[7:0] !== (error ? 8'h00 : 8'h3C)) begin
+            fail($sformatf("%s: PSLVERR %0b, IRQ_ENABLE then reads %02h", what, error, enable[7:0]));
+        end
     endtask
 
     // APB reset during an access, then an access in the first cycle after it
@@ -1772,6 +1803,8 @@ module ipf_tb;
 
     task automatic test_resets();
         int          reset_offsets [3];
+        int          release_phases [20];
+        int          served;
         int          measured;
         logic [31:0] rdata;
         bit          error;
@@ -1832,8 +1865,21 @@ module ipf_tb;
         end
         $display("ipf_tb: core reset in each of %0d cycles of an access done at %0t", measured, $time);
 
-        // First accesses after each reset ends
-        for (int edge_number = 1; edge_number <= 5; edge_number++) access_after_core_reset(edge_number);
+        // First accesses after the core reset ends, at fixed phases of its release against both clocks
+        release_phases = '{100, 250, 450, 1000, 1600, 2200, 2800, 3400, 4000, 4600,
+                           5400, 6000, 6600, 7200, 7800, 8400, 9000, 9550, 9750, 9900};
+        for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+            served = 0;
+            foreach (release_phases[i]) begin
+                access_after_core_reset(edge_number, release_phases[i], 0, error);
+                if (!error) served++;
+                access_after_core_reset(edge_number, release_phases[i], 1, error);
+                if (!error) served++;
+            end
+            $display("ipf_tb: write with setup at edge %0d after the core reset served at %0d of %0d release phases",
+                     edge_number, served, 2 * $size(release_phases));
+        end
+        reg_write(REG_IRQ_ENABLE, 0);
         apb_reset_during_access(0);
         both_reset_pulse();
         repeat (6) @(posedge apb_clk);
