@@ -23,6 +23,64 @@ stitch_scan_chains $scan_groups $scan_in_port $scan_out_port $scan_buffer \
 global_connect
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant, so the store's tied write
+# masks and the synchronizer's reset pins hang on a single TIEHI (513 loads).
+# Its loads are taken in order of location, 16 to a tie cell placed among
+# them. The resizer's repair_tie_fanout gives every load a cell of its own.
+set block [ord::get_db_block]
+set tie_loads 16
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        lappend ties $inst
+    }
+}
+set tie_count 0
+foreach tie $ties {
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $tie_loads} {
+        continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_loads} {
+        set group [lrange $loads $first [expr {$first + $tie_loads - 1}]]
+        if {$first == 0} {
+            set cell $tie
+        } else {
+            set name [$tie getName]_[expr {$first / $tie_loads}]
+            set cell [odb::dbInst_create $block [$tie getMaster] $name]
+            set net  [odb::dbNet_create $block ${name}_net]
+            [$cell findITerm [[$output getMTerm] getName]] connect $net
+            foreach load $group {
+                [lindex $load 2] disconnect
+                [lindex $load 2] connect $net
+            }
+            incr tie_count
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+}
+puts "global_place: $tie_count tie cells added"
+
+# ----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 

@@ -128,8 +128,10 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_SL
 set clock_sram_buffer      BUFx12_ASAP7_75t_SL
 set clock_balance_step     16.0
 set clock_port_lead        {south 20.0 north 10.0}
-set clock_cluster_size     30
-set clock_cluster_diameter 40
+# Leaves are kept small. One of 29 registers over 40 um routed to 62 ps of
+# clock-pin slew at TT, where 60 ps is the limit.
+set clock_cluster_size     24
+set clock_cluster_diameter 28
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -137,9 +139,10 @@ set clock_cluster_diameter 40
 
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 # After the global route the margins grow, because the extracted routes read
-# setup about 20 ps worse than the global-route estimate.
+# setup about 20 ps worse and hold up to 12 ps worse than the global-route
+# estimate.
 set setup_margin           10.0
 set hold_margin            5.0
 set route_setup_margin     30.0
-set route_hold_margin      8.0
+set route_hold_margin      15.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}

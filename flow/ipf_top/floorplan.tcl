@@ -60,6 +60,24 @@ foreach inst $slices {
     }
 }
 
+# No top cell goes beside a slice, so the rows there are removed. The placer
+# filled the channel between the middle slices with logic whose wires reached
+# the slices' north pins only across the slices, where the top has no
+# horizontal layer, and global routing overflowed there. A placement blockage
+# instead left the taps of those rows outside any row. The strip under the
+# slices keeps its rows for the port buffers.
+set slice_bottom [um $slice_y]
+set slice_top    [um [expr {$slice_y + $slice_height}]]
+set removed_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $slice_bottom && [$box yMax] <= $slice_top} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "floorplan: $removed_rows rows beside the slices removed"
+
 # ----------------------------------------------------------------------------
 # North band
 # ----------------------------------------------------------------------------

@@ -135,8 +135,10 @@ set clock_block_buffer     BUFx16f_ASAP7_75t_SL
 set clock_block_offset     2.0
 set clock_balance_step     16.0
 set clock_port_lead        {south 0.0 north 0.0}
-set clock_cluster_size     30
-set clock_cluster_diameter 40
+# Leaves are kept small. One of 29 registers over 40 um routed to 62 ps of
+# clock-pin slew at TT, where 60 ps is the limit.
+set clock_cluster_size     24
+set clock_cluster_diameter 28
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -145,5 +147,5 @@ set clock_cluster_diameter 40
 set setup_margin           10.0
 set hold_margin            5.0
 set route_setup_margin     30.0
-set route_hold_margin      8.0
+set route_hold_margin      15.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
