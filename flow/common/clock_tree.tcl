@@ -101,6 +101,13 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A branch of few registers gets no sink clusters, so its leaf can spread over
+# the slice. One such leaf of 13 registers spanned 62 um and routed to 79 ps
+# of clock-pin slew at TT, against 60 ps. The far half of a wide leaf gets a
+# buffer of its own on the same parent net, so no level is added.
+puts "clock_tree: [split_wide_leaves $clock_leaf_span] wide leaves split"
+estimate_parasitics -placement
 report_branches $trunk $reports/7_clock_branches_built.txt
 
 # ----------------------------------------------------------------------------
@@ -154,7 +161,7 @@ estimate_parasitics -placement
 read_constraints_after_tree
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold repair may use the delay cells, which the platform bars with the rest
 # of its *xp* cells. Each gives two to four times a buffer's delay for its

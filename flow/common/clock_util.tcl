@@ -568,6 +568,79 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
+# A leaf is a repeater whose loads are all clock pins, beside the tree
+# builder's dummy loads. Its sinks are halved
+# along the longer side of their box, and the half farther from the buffer
+# moves to a copy of it placed at that half's centroid.
+proc split_wide_leaves {span} {
+    set block [ord::get_db_block]
+    set span  [um $span]
+    set split 0
+    foreach inst [$block getInsts] {
+        set input  [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {![is_repeater $inst] || $input eq "NULL" || $output eq "NULL"
+            || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net    [$output getNet]
+        set points {}
+        foreach iterm [net_sinks $net] {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                set points {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+        if {[llength $points] < 2} {
+            continue
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($width, $height) <= $span} {
+            continue
+        }
+
+        set axis   [expr {$width >= $height ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set middle [expr {[llength $points] / 2}]
+        set halves [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]]
+        lassign [$inst getLocation] buffer_x buffer_y
+        set far  ""
+        set reach -1
+        foreach half $halves {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 0}]] / [llength $half]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]] / [llength $half]}]
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$distance > $reach} {
+                set reach $distance
+                set far   [list $x $y $half]
+            }
+        }
+
+        lassign $far x y half
+        set copy     [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
+        set copy_net [odb::dbNet_create $block [$net getName]_far]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach point $half {
+            [lindex $point 2] disconnect
+            [lindex $point 2] connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split
+    }
+    return $split
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------

@@ -33,7 +33,7 @@ report_stage 8_global_route_before_repair "global route"
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt

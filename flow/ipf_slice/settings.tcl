@@ -132,6 +132,7 @@ set clock_port_lead        {south 20.0 north 10.0}
 # clock-pin slew at TT, where 60 ps is the limit.
 set clock_cluster_size     24
 set clock_cluster_diameter 28
+set clock_leaf_span        40.0
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -146,3 +147,8 @@ set hold_margin            5.0
 set route_setup_margin     30.0
 set route_hold_margin      15.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# Slew and capacitance are repaired 20% inside Liberty's limits. Repaired to
+# the limit at global route, scan flop outputs read up to 13% over it on the
+# extracted routes.
+set slew_margin            20

@@ -161,15 +161,42 @@ foreach pattern {scan_in* scan_en test_mode core_rst_n core_clk apb_clk apb_rst_
 }
 set track_grid [$block findTrackGrid $layer]
 lassign [$track_grid getGridPatternX 0] origin lines step
-set start [expr {($die_width - ([llength $north] - 1) * $north_pitch) / 2 * $dbu}]
-set start [expr {$origin + round(($start - $origin) / $step) * $step}]
-foreach name $north {
-    place_pin -pin_name $name -layer $pin_layer \
-        -location [list [expr {$start / double($dbu)}] [expr {$die_height - $pin_depth / 2}]] \
-        -pin_size [list $pin_width $pin_depth]
-    set start [expr {$start + round($north_pitch * $dbu)}]
+
+# The scan pins of chains 4N to 4N+3 stand above slice N, whose chains they
+# are, because from the middle of the edge the scan outputs of the outer
+# slices missed setup by 45 ps after global routing. The rest sit in the
+# middle.
+proc place_north_row {names centre} {
+    global die_width die_height dbu north_pitch origin step pin_layer pin_width pin_depth
+    set start [expr {($centre - ([llength $names] - 1) * $north_pitch / 2) * $dbu}]
+    set start [expr {$origin + round(($start - $origin) / $step) * $step}]
+    foreach name $names {
+        incr ::north_count
+        place_pin -pin_name $name -layer $pin_layer \
+            -location [list [expr {$start / double($dbu)}] [expr {$die_height - $pin_depth / 2}]] \
+            -pin_size [list $pin_width $pin_depth]
+        set start [expr {$start + round($north_pitch * $dbu)}]
+    }
 }
-puts "floorplan: [llength $north] pins on the north edge"
+set north_count 0
+foreach inst $slices {
+    set index [lindex [regexp -all -inline {\d+} [$inst getName]] end]
+    set names {}
+    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set middle {}
+    foreach name $north {
+        if {$name ni $names} {
+            lappend middle $name
+        }
+    }
+    set north $middle
+    set box [$inst getBBox]
+    place_north_row $names [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+place_north_row $north [expr {$die_width / 2}]
+puts "floorplan: $north_count pins on the north edge"
 
 # ----------------------------------------------------------------------------
 # Output

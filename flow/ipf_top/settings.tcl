@@ -103,8 +103,11 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set max_routing_layer M7
 
-# Global-route capacity taken off each layer, as in the platform
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global-route capacity taken off each layer. With the platform's 0.25 the
+# router spent over 30 minutes in its extra iterations on the channel between
+# the template SRAMs, where the read data meets the launch register; with
+# 0.10 it ends without overflow in 5 minutes. The top uses 9% of its tracks.
+set route_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # Fill cells without signal metal, so that they go in after routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -139,6 +142,7 @@ set clock_port_lead        {south 0.0 north 0.0}
 # clock-pin slew at TT, where 60 ps is the limit.
 set clock_cluster_size     24
 set clock_cluster_diameter 28
+set clock_leaf_span        40.0
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -149,3 +153,8 @@ set hold_margin            5.0
 set route_setup_margin     30.0
 set route_hold_margin      15.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# Slew and capacitance are repaired 20% inside Liberty's limits. Repaired to
+# the limit at global route, scan flop outputs read up to 13% over it on the
+# extracted routes.
+set slew_margin            20
