@@ -175,7 +175,8 @@ foreach inst [$block getInsts] {
 result [expr {![llength $plain] && $scan_flops > 0}] "scan swap" \
     "$scan_flops scan flops, [llength $plain] plain flops left [lrange $plain 0 2]"
 
-# Scan inputs and the scan output reached from a net through buffers only
+# Scan inputs and the scan output reached from a net through buffers and the
+# hold delay cells that routing repair adds
 proc scan_successors {net out_name} {
     set queue [list $net]
     set seen {}
@@ -198,7 +199,7 @@ proc scan_successors {net out_name} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found $inst
-            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend queue $out
