@@ -295,7 +295,9 @@ three variable stages.
 
 The planner admits a frame (its first beat is accepted) only when the frame
 ahead has planned its last packet and has at most 16 egress beats left,
-counting every beat not yet transferred at the ``tx_`` pins. That
+counting every beat not yet transferred at the ``tx_`` pins. Once that holds
+and a context is free, a waiting first beat is accepted within 10 cycles,
+even while ``tx_tready`` is low. That
 covers the template fetch (section 5) and the worst arbiter wait, so the next
 header is ready when the frame ahead ends, and no frame waits more than 16
 cycles behind the one ahead. With two contexts the next frame's template is

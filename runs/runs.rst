@@ -123,6 +123,24 @@ The runs are listed below, one row each.
      - 0 at global route
      - 0 router violations
      - 3,467 (51.3% without taps)
+   * - `Slice power grid <slice_power_grid.rst>`_, grid at the macro columns
+     - ipf_slice
+     - GDS and abstract
+     - +7.0
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 3,384 (51.3%)
+   * - `Slice power grid <slice_power_grid.rst>`_, slew margin, wide leaves split
+     - ipf_slice
+     - GDS and abstract
+     - +11.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 3,385 (51.3%)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

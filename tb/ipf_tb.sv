@@ -61,6 +61,7 @@ module ipf_tb;
     localparam int    ADMIT_BEATS      = 16;
     localparam int    LATENCY_CYCLES   = 8;
     localparam int    JUMBO_CYCLES     = 316;
+    localparam int    HOLD_CYCLES      = 10;
 
     // ------------------------------------------------------------------------
     // Clocks, resets and ports
@@ -205,6 +206,13 @@ module ipf_tb;
     int          stall_percent;
     bit          stall_hold [4];
     bit          quiet [4];
+
+    // Egress held at the admission point
+    bit          hold_probe;
+    int          hold_cycles [4];
+    int          hold_frame  [4];
+    bit          hold_taken  [4];
+    int          hold_count  [4];
 
     // Packet-buffer drivers
     int          drive_next  [4];
@@ -519,6 +527,7 @@ module ipf_tb;
             if (drive_beat[s] == 0) begin
                 in_first[drive_frame[s]] = cycle;
                 check_admission(s);
+                if (drive_frame[s] == hold_frame[s]) hold_taken[s] = 1;
                 drive_ahead[s] = drive_frame[s];
             end
             if (rx_tlast[s]) begin
@@ -711,13 +720,40 @@ module ipf_tb;
         end
     endtask
 
+    // Egress held while a long frame has exactly 16 beats left: the waiting
+    // first beat of the frame behind it must still be taken
+    task automatic hold_at_admission(int s);
+        int f;
+        f = board_frame[s];
+        if (!hold_probe || hold_cycles[s] != 0 || f >= board_end[s]) return;
+        if (frame_kind(f) != 0 || frame_egress_beats(f) < 24) return;
+        if (frame_egress_beats(f) - frame_sent_beats[f] != ADMIT_BEATS) return;
+        if (!rx_tvalid[s] || !drive_busy[s] || drive_beat[s] != 0 || drive_frame[s] != f + 1) return;
+        hold_frame[s] = f + 1;
+        hold_taken[s] = 0;
+        hold_count[s]++;
+        hold_cycles[s] = HOLD_CYCLES;
+        tx_tready[s] <= 0;
+    endtask
+
+    task automatic release_hold(int s);
+        tx_tready[s] <= 0;
+        hold_cycles[s]--;
+        if (hold_cycles[s] == 0 && !hold_taken[s]) begin
+            fail($sformatf("slice %0d: frame %0d not admitted in %0d cycles while frame %0d held %0d egress beats",
+                           s, hold_frame[s], HOLD_CYCLES, hold_frame[s] - 1, ADMIT_BEATS));
+        end
+    endtask
+
     task automatic receive_slice(int s);
         bit taken;
         taken = tx_tvalid[s] && tx_tready[s];
         tx_tready[s] <= core_rst_n && !stall_hold[s] && ($urandom_range(0, 99) >= stall_percent);
+        if (hold_cycles[s] > 0) release_hold(s);
 
         // The MAC's transmit side is reset with the core and drops a partial packet
         if (!core_rst_n) begin
+            hold_cycles[s] = 0;
             board_beat[s] = 0;
             board_packet[s] = 0;
             board_frame[s] = board_end[s];
@@ -741,6 +777,7 @@ module ipf_tb;
             return;
         end
         check_beat(s);
+        hold_at_admission(s);
     endtask
 
     task automatic check_slice_ports(int s);
@@ -1391,9 +1428,15 @@ module ipf_tb;
     endtask
 
     task automatic test_stalls();
+        hold_probe = 1;
         run_phase(0, "random stalls");
+        hold_probe = 0;
         stalled_reset(1);
+        hold_probe = 1;
         run_phase(2, "after the stalled reset");
+        hold_probe = 0;
+        $display("ipf_tb: egress held at the admission point %0d, %0d, %0d and %0d times on slices 0 to 3",
+                 hold_count[0], hold_count[1], hold_count[2], hold_count[3]);
     endtask
 
     task automatic test_mixed();
@@ -1772,6 +1815,31 @@ module ipf_tb;
         end
     endtask
 
+    // A staging write whose setup edge comes after core_rst_n falls must have
+    // no effect, although its request may still reach the core side
+    task automatic stage_write_in_reset();
+        logic [11:0] address;
+        logic [31:0] value;
+        logic [31:0] actual;
+        address = REG_TPL_STAGE + 12'(4 * $urandom_range(0, 15));
+        value = $urandom;
+        reg_write(address, value);
+        async_moment();
+        core_rst_n = 0;
+        fork
+            reg_error(1, address, ~value);
+            #(RESET_NS * 1ns);
+        join
+        core_rst_n = 1;
+        clear_expectations();
+        settle_after_reset();
+        reg_read(address, actual);
+        if (actual !== value) begin
+            fail($sformatf("staging word %03h reads %08h after a write of %08h set up during the core reset, expected %08h",
+                           address, actual, ~value, value));
+        end
+    endtask
+
     // APB reset during an access, then an access in the first cycle after it
     task automatic apb_reset_during_access(bit traffic);
         logic [31:0] rdata;
@@ -1880,6 +1948,7 @@ module ipf_tb;
                      edge_number, served, 2 * $size(release_phases));
         end
         reg_write(REG_IRQ_ENABLE, 0);
+        stage_write_in_reset();
         apb_reset_during_access(0);
         both_reset_pulse();
         repeat (6) @(posedge apb_clk);
@@ -1930,6 +1999,7 @@ module ipf_tb;
         apb_wait_last = 0;
         gap_percent = 0;
         stall_percent = 0;
+        hold_probe = 0;
         core_rst_n = 0;
         apb_rst_n = 0;
         test_mode = 0;
@@ -1950,6 +2020,10 @@ module ipf_tb;
             rx_tvalid[s] = 0;
             tx_tready[s] = 0;
             stall_hold[s] = 0;
+            hold_cycles[s] = 0;
+            hold_frame[s] = -1;
+            hold_taken[s] = 0;
+            hold_count[s] = 0;
             quiet[s] = 0;
             drive_next[s] = 0;
             drive_stop[s] = 0;
