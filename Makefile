@@ -15,7 +15,7 @@ THREADS     := 4
 export IPF_ROOT FLOW_HOME
 
 .PHONY: test all help platform synth-slice synth-top slice top ci pin-order abstract \
-        images check-no-128x64 slice-final top-final layout routed-images FORCE
+        images check-no-128x64 slice-final top-final layout routed-images signoff FORCE
 FORCE:
 
 all: slice top images
@@ -28,6 +28,7 @@ help:
 	@echo "slice-final            slice to GDS, then its abstract from the routed slice"
 	@echo "top-final              top to GDS on the routed slice's abstract"
 	@echo "layout                 both levels to GDS and the routed pictures under runs/"
+	@echo "signoff                layout, then the sign-off command and own scripts at both levels"
 	@echo "platform               run-time copy of the ASAP7 platform"
 	@echo "synth-slice synth-top  ORFS synthesis of one level"
 	@echo "pin-order              regenerate the slice pin-order file"
@@ -339,6 +340,16 @@ runs/%_routed.png: $(BUILD)/%/final.odb flow/common/save_image.tcl
 	test -s $@
 
 routed-images: runs/ipf_slice_routed.png runs/ipf_top_routed.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the checkout to GDS, then the sign-off command at each
+# level and the project's own target scripts. It takes hours and runs outside
+# CI. Every step runs, and the target fails if any step missed.
+signoff: layout
+	scripts/run_signoff
 
 # ----------------------------------------------------------------------------
 # Tests
