@@ -141,6 +141,15 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 3,385 (51.3%)
+   * - `Top global route <top_route.rst>`_, on the rebuilt slice
+     - ipf_top
+     - global route
+     - -142.5
+     - -144
+     - -9.4
+     - 0
+     - not run
+     - 1,735
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

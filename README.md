@@ -18,54 +18,63 @@ without it.
 
 ## Status
 
-The design is not signed off. What is closed and what is open is listed
-below; the figures come from the commits of this README's history named in
-each source.
+The design is not signed off. The figures below come from the slice and the
+top built with the flow of commit 8508c8f, which later commits leave
+unchanged, unless a row names another source. The slice's sign-off run used
+the bench before the two checks of commit d22a4ed.
 
 Closed:
-- The specification, the interface and the review table, with the four cases
-  of the second review settled (DR-18 to DR-21).
-- RTL of both levels and a self-checking bench of nine runs that passes at
-  both levels, with mutants (top 28 of 30 and 20 of 20, slice 28 of 30 and
-  18 of 20) and coverage (100% of lines, over 99% of branches) in CI.
-- Both levels placed at SS with positive setup slack; the slice through
-  clock tree, global and detailed routing with no router violation.
-- Logic sign-off checks on the placed levels: size, equiv, rtl, gatesim,
-  crossings and structure pass at both levels.
+- The specification, the interface and the review table (DR-1 to DR-21).
+- RTL of both levels, frozen at commit bb5e3d6 (runs/rtl_freeze.rst). The
+  self-checking bench of nine runs passes at both levels, with coverage
+  (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 28 of
+  30) in CI.
+- The slice, placed, routed and streamed: the whole `signoff` run passes
+  every check but two, among them setup (+11.4 ps at SS), hold (+2.7 ps at
+  FF), static IR drop (0.41% against its 0.5% share), DRC, LVS, routing,
+  equivalence, gate simulation, crossings, power and the record
+  (runs/signoff.csv). Its own target scripts pass on the routed slice:
+  utilization, SLVT, store read, pin order, chains and the scan shift
+  simulation through the routed netlist.
+- The top placed on the routed slice's abstract, with its clock tree and a
+  global route without overflow (runs/top_route.rst).
 
 Open:
-- The whole `signoff` run on the routed slice and its GDS passes DRC, LVS,
-  routing, placement, grid, macros, timing constraints, bench, coverage and
-  mutants, and fails on setup (-12.2 ps, 2 endpoints), clock-pin slew
-  (63 ps on 6 pins), an overloaded tie cell and clashing names of the clock
-  delay cells, which stop the netlist-based checks, power and IR. Each
-  stands in signoff/pending (runs/slice_signoff_trial.rst).
-- The top is through its clock tree and global route, where it misses setup
-  by 127 ps at SS (TNS -863 ps) with 170 ps of skew among its own
-  registers, against +11 ps after the tree with placement parasitics
-  (build reports of the top's clock and global-route stages, not yet
-  recorded in runs/). Its detailed route, GDS and whole `signoff` run, and
-  flat timing on routed netlists, remain.
-- An APB access four `apb_clk` edges after a core reset ends gets PSLVERR at
-  about a third of the clock phases, where the interface specification
-  (section 3.4) says it is served; the bench's fixed seed does not show it.
-- The slice clock tree reads 225 ps mean insertion at SS, within the 250 ps
-  budget of the specification (section 7).
+- Slice electrical: 11 pins over the 320 ps slew limit at SS (worst
+  397.5 ps), scan flops driving 55 um wires across the store.
+- Slice clocks: 69.0 ps of clock-pin slew at TT on 3 of 4,512 pins, against
+  60 ps, on one leaf of an ungated branch.
+- Top: the detailed route of the top built on the routed slice was still
+  in its sixth iteration (61 violations left) when this README was written,
+  so its GDS, its whole `signoff` run, flat timing across both levels, the
+  flat scan shift simulation, the IR sum of both levels, SLVT in all and the
+  top's channel check on the routed top were not run. At global route it
+  read -142.5 ps setup at SS and -9.4 ps hold at FF with the global-route
+  estimate, and +29.7 ps setup with the placement estimate of the same
+  database (runs/top_route.rst).
+- The routed databases have no ECO stage that resizes or buffers cells: the
+  route repair stage swaps Vt flavours only, and a buffer ECO with a new
+  route stopped on pins without access (runs/slice_routed.rst).
+- `make signoff` has not been run from a clean checkout in one go; its
+  steps were run one by one on the databases above.
 
 The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice -12.4 ps routed (21 endpoints); top +25.2 ps placed | runs/slice_signoff_trial.rst, runs/placed_levels.rst |
+| Clock `core_clk`, setup at SS | 943 ps | slice +11.4 ps routed (sign-off); top open | runs/signoff.csv, runs/top_route.rst |
+| Hold at FF | 0 ps | slice +2.7 ps routed (sign-off) | runs/signoff.csv |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
-| Slice cells | about 22,000 | 19,828 synthesized, 23,268 after routing | runs/placed_levels.rst, runs/slice_clock_tree.rst |
-| Top cells of its own | about 12,000 | 7,374 synthesized, 10,424 placed | runs/placed_levels.rst |
-| Slice utilization | 52% on the routed slice | 51.3% routed, taps not counted (3,466.8 um2 over 8,626.7 um2 of core less 1,872.6 um2 of macros) | runs/slice_signoff_trial.rst |
-| SLVT share of cells | at most 32% | 9.8% slice, 7.5% top, 9.5% in all (placed) | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top | open | |
-| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band | scripts/check_channels |
+| Slice cells | about 22,000 | 19,702 synthesized, 22,361 routed | runs/signoff.csv, sign-off report |
+| Top cells of its own | about 12,000 | 7,358 synthesized, 12,229 after global route | build reports of the top's synthesis and global route |
+| Slice utilization | 52% on the routed slice | 51.3% (3,463 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
+| SLVT share of cells | at most 32% | 10.5% slice routed; top and in all not read on routed views | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.41%; top not run | sign-off ir, runs/slice_power_grid.rst |
+| Store read cycle at SS | closes | read data +529.1 ps, read address +154.9 ps (routed, extracted) | scripts/report_store_read |
+| No 128x64 macro in any netlist | none | none in the slice's synthesized and routed netlists | scripts/check_no_128x64 |
+| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (placed) | scripts/check_channels |
 
 Both levels are below their planned cell counts with the sizing parameter at
 its planned value (two header contexts); nothing was added to reach them.
