@@ -104,6 +104,30 @@ the extracted routes follow was not known when this record was written.
 The global route ended without overflow in 6 minutes 44 seconds.
 
 The detailed route went from 9,756 violations after its first pass to
-2,378, 2,017, 382, 205 and 92, and its sixth pass (61 left) took over 30
-minutes on a few tiles. It had not ended when this record was written, so
+2,378, 2,017, 382, 205, 92, 50 and 39, each of the later passes taking 10 to
+30 minutes on a few tiles. It had not ended when this record was written, so
 the top has no routed database, GDS or sign-off run from this build yet.
+The router's report after its fifth pass puts every violation at the south
+mouth of the channel between the template SRAMs (x 200 to 211 um, y 107 to
+113 um), on M3 and M4 spacing, between the read data, the return bus and
+the gated clocks of the APB staging buffer (64 byte gates), which the placer
+put in that channel too:
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:clknet_0_u_template_table.g_stage\[10\].byte_clk net:clknet_0_u_template_table.g_stage\[6\].byte_clk
+           bbox = (209.4300, 108.7150) - (209.4480, 108.7430) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:u_template_table.u_low.read_data\[55\] net:clknet_1_0__leaf_u_template_table.g_stage\[11\].byte_clk
+           bbox = (208.7280, 107.1650) - (208.7460, 107.1790) on Layer M3
+
+5. Next
+-------
+
+The channel between the template SRAMs carries the 512 read-data pins, the
+launch register and, by the placer's choice, the staging buffer with its
+byte gates. The staging buffer needs only the SRAMs' write-data pins, which
+are on the same edges, so the next floorplan keeps it out of the channel's
+south mouth, or turns the SRAM pair so that the read data of each SRAM
+faces outward into the open north band.

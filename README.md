@@ -30,10 +30,10 @@ Closed:
   (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 28 of
   30) in CI.
 - The slice, placed, routed and streamed: the whole `signoff` run passes
-  every check but two, among them setup (+11.4 ps at SS), hold (+2.7 ps at
-  FF), static IR drop (0.41% against its 0.5% share), DRC, LVS, routing,
-  equivalence, gate simulation, crossings, power and the record
-  (runs/signoff.csv). Its own target scripts pass on the routed slice:
+  every check but electrical and clocks, among them setup (+11.4 ps at SS),
+  hold (+2.7 ps at FF), static IR drop (0.41% against its 0.5% share), DRC,
+  LVS, routing, equivalence, gate simulation, crossings, power and the
+  record (runs/signoff.csv). Its own target scripts pass on the routed slice:
   utilization, SLVT, store read, pin order, chains and the scan shift
   simulation through the routed netlist.
 - The top placed on the routed slice's abstract, with its clock tree and a
@@ -44,19 +44,22 @@ Open:
   397.5 ps), scan flops driving 55 um wires across the store.
 - Slice clocks: 69.0 ps of clock-pin slew at TT on 3 of 4,512 pins, against
   60 ps, on one leaf of an ungated branch.
-- Top: the detailed route of the top built on the routed slice was still
-  in its sixth iteration (61 violations left) when this README was written,
-  so its GDS, its whole `signoff` run, flat timing across both levels, the
-  flat scan shift simulation, the IR sum of both levels, SLVT in all and the
-  top's channel check on the routed top were not run. At global route it
-  read -142.5 ps setup at SS and -9.4 ps hold at FF with the global-route
-  estimate, and +29.7 ps setup with the placement estimate of the same
-  database (runs/top_route.rst).
+- Top: the detailed route of the top built on the rebuilt slice was still
+  converging (39 violations after its seventh pass; the report of its fifth
+  pass places all 92 then left at the south mouth of the channel between
+  the template SRAMs) when this README was written,
+  so its routed database, GDS, whole `signoff` run, flat timing across both
+  levels, the flat scan shift simulation, the IR sum of both levels, SLVT in
+  all and the channel check on the routed top were not run. At global route
+  it read -142.5 ps setup at SS on one endpoint and -9.4 ps hold at FF with
+  the global-route estimate, and +29.7 ps setup with the placement estimate
+  of the same database (runs/top_route.rst).
 - The routed databases have no ECO stage that resizes or buffers cells: the
   route repair stage swaps Vt flavours only, and a buffer ECO with a new
   route stopped on pins without access (runs/slice_routed.rst).
-- `make signoff` has not been run from a clean checkout in one go; its
-  steps were run one by one on the databases above.
+- `make signoff` has not been run from a clean checkout in one go. Its
+  slice steps were run one by one on the routed slice; its top steps were
+  not run.
 
 The targets are listed below with their measured values.
 
