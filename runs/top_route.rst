@@ -104,8 +104,9 @@ the extracted routes follow was not known when this record was written.
 The global route ended without overflow in 6 minutes 44 seconds.
 
 The detailed route went from 9,756 violations after its first pass to
-2,378, 2,017, 382, 205, 92, 50 and 39, each of the later passes taking 10 to
-30 minutes on a few tiles. It had not ended when this record was written, so
+2,378, 2,017, 382, 205, 92, 50, 39 and 20, then to 2 and to 1 after its
+fifteenth pass, the passes from the sixth on taking 5 to 30 minutes each
+on a few tiles. It had not ended when this record was written, so
 the top has no routed database, GDS or sign-off run from this build yet.
 The router's report after its fifth pass puts every violation at the south
 mouth of the channel between the template SRAMs (x 200 to 211 um, y 107 to

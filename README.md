@@ -45,9 +45,9 @@ Open:
 - Slice clocks: 69.0 ps of clock-pin slew at TT on 3 of 4,512 pins, against
   60 ps, on one leaf of an ungated branch.
 - Top: the detailed route of the top built on the rebuilt slice was still
-  converging (39 violations after its seventh pass; the report of its fifth
-  pass places all 92 then left at the south mouth of the channel between
-  the template SRAMs) when this README was written,
+  converging (one violation after its fifteenth pass, 92 after its fifth,
+  whose report places all of them at the south mouth of the channel
+  between the template SRAMs) when this README was written,
   so its routed database, GDS, whole `signoff` run, flat timing across both
   levels, the flat scan shift simulation, the IR sum of both levels, SLVT in
   all and the channel check on the routed top were not run. At global route
