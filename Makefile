@@ -173,7 +173,7 @@ $(eval $(call flow_stage,ipf_slice,6_detail_place,flow/common/detail_place.tcl,$
 $(eval $(call flow_stage,ipf_top,2_floorplan,flow/ipf_top/floorplan.tcl,$(BUILD)/ipf_top/1_synth.odb,$(IPF_SLICE_ABSTRACT)/ipf_slice.lef))
 $(eval $(call flow_stage,ipf_top,3_pdn,flow/ipf_top/pdn.tcl,$(BUILD)/ipf_top/2_floorplan.odb))
 $(eval $(call flow_stage,ipf_top,4_scan,flow/common/scan_swap.tcl,$(BUILD)/ipf_top/3_pdn.odb))
-$(eval $(call flow_stage,ipf_top,5_global_place,flow/common/global_place.tcl,$(BUILD)/ipf_top/4_scan.odb,flow/common/scan_stitch.tcl))
+$(eval $(call flow_stage,ipf_top,5_global_place,flow/common/global_place.tcl,$(BUILD)/ipf_top/4_scan.odb,flow/common/scan_stitch.tcl flow/ipf_top/pre_place.tcl))
 $(eval $(call flow_stage,ipf_top,6_detail_place,flow/common/detail_place.tcl,$(BUILD)/ipf_top/5_global_place.odb))
 
 # ----------------------------------------------------------------------------
@@ -200,12 +200,15 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV))))
 
+$(foreach level,ipf_slice ipf_top,$(eval \
+  $(call flow_stage,$(level),9_route_eco,flow/common/route_eco.tcl,$(BUILD)/$(level)/9_route_repair.odb,$(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/$(level)/9_detail_route.spef)))
+
 # Parasitics of the routes, in a session of their own
 $(BUILD)/%/9_detail_route.spef: $(BUILD)/%/9_detail_route.odb flow/common/extract.tcl
 	$(call OPENROAD,$*,$<,$@,flow/common/extract.tcl) 2>&1 | tee $(BUILD)/$*/logs/9_extract.log
 	test -s $@
 $(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_route_repair.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
+  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_route_eco.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
 
 # GDS from the final DEF with the platform's layer map, the cells kept as
 # instances. The layer file names its LEFs relative to the DEF's folder, or
@@ -233,7 +236,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 # The top streams the routed slice into each of its four copies
 $(BUILD)/ipf_top/final.gds: $(BUILD)/ipf_slice/final.gds
 
-STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route 9_route_repair final
+STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route 9_route_repair 9_route_eco final
 
 pin-order:
 	scripts/gen_pin_order rtl/ipf_slice.v flow/ipf_slice/pin_order.txt

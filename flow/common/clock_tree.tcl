@@ -105,8 +105,16 @@ estimate_parasitics -placement
 # A branch of few registers gets no sink clusters, so its leaf can spread over
 # the slice. One such leaf of 13 registers spanned 62 um and routed to 79 ps
 # of clock-pin slew at TT, against 60 ps. The far half of a wide leaf gets a
-# buffer of its own on the same parent net, so no level is added.
-puts "clock_tree: [split_wide_leaves $clock_leaf_span] wide leaves split"
+# buffer of its own on the same parent net, so no level is added. A half can
+# still be wider than the span (one leaf's far half spread over 57 um and
+# read 69 ps at TT), so halves are split again until none is.
+for {set round 0} {$round < 4} {incr round} {
+    set split [split_wide_leaves $clock_leaf_span]
+    puts "clock_tree: $split wide leaves split in round [expr {$round + 1}]"
+    if {$split == 0} {
+        break
+    }
+}
 estimate_parasitics -placement
 report_branches $trunk $reports/7_clock_branches_built.txt
 

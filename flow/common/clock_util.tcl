@@ -625,8 +625,14 @@ proc split_wide_leaves {span} {
         }
 
         lassign $far x y half
-        set copy     [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
-        set copy_net [odb::dbNet_create $block [$net getName]_far]
+        # A leaf split in an earlier round already has a _far copy
+        set suffix _far
+        for {set count 2} {[$block findInst [$inst getName]$suffix] ne "NULL"
+                           || [$block findNet [$net getName]$suffix] ne "NULL"} {incr count} {
+            set suffix _far$count
+        }
+        set copy     [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+        set copy_net [odb::dbNet_create $block [$net getName]$suffix]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [$input getNet]
         [$copy findITerm Y] connect $copy_net

@@ -11,8 +11,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A level may place cells of its own first and set blockages
+if {[file exists $root/flow/$level/pre_place.tcl]} {
+    source $root/flow/$level/pre_place.tcl
+}
+
 global_placement -density $place_density -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
+
+# Cells that the level placed itself were FIRM through global placement only
+if {[info exists ::pinned_insts]} {
+    foreach inst $::pinned_insts {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -17,8 +17,16 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode: scan shift off and the reset synchronizers in use
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan shift off and the reset synchronizers in use. The
+# implementation flow leaves test_mode free, because electrical repair skips
+# a net held constant: on the routed top the port's net, 308 um wide to nine
+# pins, read 438 ps of slew at SS against 320 ps. No path is timed from it
+# there, since sign-off holds it by case analysis in every mode.
+if {![info exists ::flow_scan_en_free]} {
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    set_false_path -from [get_ports test_mode]
+}
 
 # The implementation flow sets flow_scan_en_free and leaves scan_en free, so
 # that its tree is built and the shift paths are repaired for hold. Its paths

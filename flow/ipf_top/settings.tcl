@@ -64,6 +64,15 @@ set macro_halo      0.5
 set macro_grid_x    0.054
 set macro_grid_y    2.160
 
+# The return-bus launch register stands in the template channel, two columns
+# against each SRAM beside its read pins (pre_place.tcl). The channel and the
+# band below the SRAM pair are soft placement blockages, which keep the
+# staging buffer out of both.
+set launch_register_pattern {u_arbiter.rsp_data*}
+set launch_read_pin_pattern {rd_out*}
+set launch_register_columns 2
+set launch_block_channel    0
+
 # Pins: streaming pins directly below the slice pins, the rest on the north
 set pin_layer       M5
 set pin_gaps        {0.096 0.144}
@@ -151,7 +160,10 @@ set clock_leaf_span        40.0
 set setup_margin           10.0
 set hold_margin            5.0
 set route_setup_margin     30.0
-set route_hold_margin      15.0
+# The routed top read hold 20 ps worse at FF than its global route on the
+# input ports that feed the slices' rx_tvalid pins (-5.7 ps after the route
+# repair), so the hold margin at global route is larger than the slice's.
+set route_hold_margin      30.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # Slew and capacitance are repaired 20% inside Liberty's limits. Repaired to
