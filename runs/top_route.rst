@@ -132,3 +132,94 @@ byte gates. The staging buffer needs only the SRAMs' write-data pins, which
 are on the same edges, so the next floorplan keeps it out of the channel's
 south mouth, or turns the SRAM pair so that the read data of each SRAM
 faces outward into the open north band.
+
+6. Launch register in the channel
+---------------------------------
+
+Pictures of the global-routed database (staging buffer and return-bus
+launch register highlighted) showed why the mouth was crowded. The 512
+staging flops filled the channel between the template SRAMs, and the 512
+launch flops were spread along the band above the slices, so that all 512
+read-data nets left the channel through its south mouth, beside the 64 byte
+clocks. The read pins of each SRAM are the lowest 37 um of its pin edge,
+the write pins the next 37 um, the address and clock pins the top.
+
+The top's global placement now starts from ``flow/ipf_top/pre_place.tcl``:
+
+* Each launch flop is placed in the channel, in one of two columns against
+  its SRAM, in the row nearest the read pin that drives it, and held FIRM
+  through global placement only.
+* A soft placement blockage covers the band between the slices and the SRAM
+  pair, so that no placer cell sits at the channel's south mouth.
+
+Three forms were placed and pictured on the abstract of the slice of the
+earlier build, with the same database up to the scan stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Staging buffer placed
+     - Result
+   * - soft blockage over the channel and 4 um either side of its mouth
+     - north band and under both SRAMs beside the mouth
+     - placed only; the flops stood in one column, one a row, because the
+       end caps took the first site of every channel row
+   * - soft blockage over the channel and the band under the pair
+     - north band and beside the outer SRAM edges
+     - global route was still in its extra iterations to remove overflow
+       when it was stopped after 18; the likely cause, not measured, is that
+       the staging buffer's 512 write-data and 512 read-data nets must then
+       all enter the channel from outside
+   * - soft blockage over the band under the pair only (kept)
+     - the channel's write-pin half and its north mouth
+     - see below
+
+With the kept form, on the abstract of the slice of the earlier build
+(a trial of the same flow; its databases were not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - Global placement (placement estimate)
+     - +66.7
+     - not read
+   * - Clock tree
+     - +9.7
+     - +4.6
+   * - Global route, before repair
+     - -64.8
+     - -11.7
+   * - Global route, after repair
+     - +18.9
+     - +14.3
+   * - Detailed route (extracted)
+     - +7.5
+     - -7.6
+
+The global route ended without overflow in 8 minutes (8.1% of the tracks).
+The detailed route went from 7,057 violations after its first pass to
+1,295, 1,205, 120 and 0 after its fifth, in about 38 minutes, where the
+earlier floorplan was still at 1 after sixteen passes.
+
+The routed trial showed three more things, each fixed in the flow before
+the top was built again:
+
+* Hold at FF missed by 5.7 ps after the route repair on two input ports that
+  feed the slices' ``rx_tvalid`` pins, 20 ps worse than at global route. The
+  top's hold margin at global route is now 30 ps.
+* 162 pins read over the 320 ps slew limit at SS on the extracted routes.
+  Most were the return bus, whose INVx4 drivers reach four slices over
+  308 um (up to 411 ps); the top's repair margin is now 45%. One TIEHI
+  drove 11 pins over 206 um, among them the synchronizers' D inputs
+  (1,034 ps), and the test_mode port drove nine pins over 308 um (438 ps);
+  electrical repair skips both kinds of net, since they are constant. Each
+  tie load now gets a tie cell of its own before placement, and the flow
+  leaves test_mode free (a false path from it, and from the raw resets to
+  the outputs, which the synchronizers' test bypass would otherwise join;
+  sign-off holds test_mode at 0 in every mode).
+* The route ECO stage (see route_eco.rst) found 305 nets over 288 ps and
+  stopped on a pin without an access point in its third pass.

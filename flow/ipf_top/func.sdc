@@ -22,10 +22,15 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # a net held constant: on the routed top the port's net, 308 um wide to nine
 # pins, read 438 ps of slew at SS against 320 ps. No path is timed from it
 # there, since sign-off holds it by case analysis in every mode.
+# With test_mode free, the synchronizers' test bypass also lets the raw resets
+# reach the output registers' asynchronous resets, and through them the APB
+# outputs (33 endpoints at -3.46 ns after the tree); case analysis cuts that
+# leg in every sign-off mode, so the flow does not time it either.
 if {![info exists ::flow_scan_en_free]} {
     set_case_analysis 0 [get_ports test_mode]
 } else {
     set_false_path -from [get_ports test_mode]
+    set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [all_outputs]
 }
 
 # The implementation flow sets flow_scan_en_free and leaves scan_en free, so

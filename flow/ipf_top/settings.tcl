@@ -166,7 +166,9 @@ set route_setup_margin     30.0
 set route_hold_margin      30.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
-# Slew and capacitance are repaired 20% inside Liberty's limits. Repaired to
-# the limit at global route, scan flop outputs read up to 13% over it on the
-# extracted routes.
-set slew_margin            20
+# Slew and capacitance are repaired 45% inside Liberty's limits. At 20%, as
+# in the slice, the routed top read 162 pins over the 320 ps limit at SS, most
+# of them on the return bus, whose INVx4 drivers reach four slices over
+# 308 um and read up to 411 ps on the extracted routes. The top has routing
+# to spare for the buffers.
+set slew_margin            45
