@@ -162,13 +162,15 @@ set hold_margin            5.0
 set route_setup_margin     30.0
 # The routed top read hold 20 ps worse at FF than its global route on the
 # input ports that feed the slices' rx_tvalid pins (-5.7 ps after the route
-# repair), so the hold margin at global route is larger than the slice's.
-set route_hold_margin      30.0
+# repair). A margin of 30 ps here, with the slew margin of 45% below, left
+# the incremental global route after hold repair running for over 35
+# minutes without an end, so both stay at the slice's values for now.
+set route_hold_margin      15.0
 set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
-# Slew and capacitance are repaired 45% inside Liberty's limits. At 20%, as
-# in the slice, the routed top read 162 pins over the 320 ps limit at SS, most
-# of them on the return bus, whose INVx4 drivers reach four slices over
-# 308 um and read up to 411 ps on the extracted routes. The top has routing
-# to spare for the buffers.
-set slew_margin            45
+# Slew and capacitance are repaired 20% inside Liberty's limits. The routed
+# top then read 162 pins over the 320 ps limit at SS, most of them on the
+# return bus, whose INVx4 drivers reach four slices over 308 um (up to
+# 411 ps on the extracted routes). A margin of 45% repaired 631 nets at
+# global route, but the run did not end (see the hold margin above).
+set slew_margin            20
