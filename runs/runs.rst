@@ -150,6 +150,24 @@ The runs are listed below, one row each.
      - 0
      - not run
      - 1,735
+   * - `Top route <top_route.rst>`_, launch register in the channel (trial, earlier slice abstract)
+     - ipf_top
+     - detailed route
+     - +7.5
+     - 0.0
+     - -7.6
+     - 0
+     - 0
+     - 1,665
+   * - `Route ECO <route_eco.rst>`_, slice with leaves split again
+     - ipf_slice
+     - GDS and abstract
+     - +15.7
+     - 0.0
+     - +11.0
+     - 0
+     - 0
+     - 3,384 (51.3%)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

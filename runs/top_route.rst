@@ -223,3 +223,49 @@ the top was built again:
   sign-off holds test_mode at 0 in every mode).
 * The route ECO stage (see route_eco.rst) found 305 nets over 288 ps and
   stopped on a pin without an access point in its third pass.
+
+7. Top on the slice of the route ECO
+------------------------------------
+
+The top was then built again on the abstract of the slice that went through
+the route ECO (route_eco.rst), with a tie cell for each tie load and
+test_mode free in the flow. A first run with a repair margin of 45% and a
+hold margin of 30 ps at global route repaired 631 slew violations (470
+cells resized, 127 buffers) and then stayed in the incremental global route
+after hold repair for over 35 minutes without an end; it was stopped. With
+20% and 15 ps, as in the trial, the stages read as follows (stage reports,
+SS setup and FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - Clock tree
+     - placement estimate
+     - +20.4
+     - +5.0
+   * - Global route, before repair
+     - global route
+     - -64.9
+     - +1.3
+   * - Global route, after repair
+     - global route
+     - +43.5
+     - +13.3
+
+The global route ended without overflow in 6 minutes 20 seconds (8.1% of
+the tracks); its repair resized 429 cells and added 22 buffers for 548 slew
+violations, and 300 hold buffers. The detailed route went from 7,125
+violations after its first pass to 1,456, 980, 67 and 6 after its fifth,
+then 4, its passes taking 9 to 15 minutes. The four left after the fifth
+pass lie at the north end of the template channel and its north mouth,
+where the staging buffer now sits, each between a signal and a supply rail
+(M3 and M4 spacing), one of them on the byte clock of ``g_stage[63]``.
+
+This build ran stage by stage with the flow's scripts and the settings of
+the flow's commit (the commands that ``make`` gives, at the same thread
+counts), in a build folder of its own, because its make folder held the
+stopped run.

@@ -18,10 +18,13 @@ without it.
 
 ## Status
 
-The design is not signed off. The figures below come from the slice and the
-top built with the flow of commit 8508c8f, which later commits leave
-unchanged, unless a row names another source. The slice's sign-off run used
-the bench before the two checks of commit d22a4ed.
+The design is not signed off. The slice's figures come from the slice built
+with the flow of commit 9175e54, which later commits leave unchanged for the
+slice: it went through its clock tree again, the route ECO stage and a whole
+`signoff` run (runs/route_eco.rst, runs/signoff.csv). The top's figures come
+from the top built on that slice's abstract with the flow of commit a381505,
+run stage by stage with the flow's scripts in a build folder of its own
+(runs/top_route.rst).
 
 Closed:
 - The specification, the interface and the review table (DR-1 to DR-21).
@@ -29,55 +32,59 @@ Closed:
   self-checking bench of nine runs passes at both levels, with coverage
   (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 28 of
   30) in CI.
-- The slice, placed, routed and streamed: the whole `signoff` run passes
-  every check but electrical and clocks, among them setup (+11.4 ps at SS),
-  hold (+2.7 ps at FF), static IR drop (0.41% against its 0.5% share), DRC,
-  LVS, routing, equivalence, gate simulation, crossings, power and the
-  record (runs/signoff.csv). Its own target scripts pass on the routed slice:
-  utilization, SLVT, store read, pin order, chains and the scan shift
-  simulation through the routed netlist.
-- The top placed on the routed slice's abstract, with its clock tree and a
-  global route without overflow (runs/top_route.rst).
+- The slice, placed, routed, repaired by the route ECO and streamed: its
+  whole `signoff` run passes every check but electrical and clocks, among
+  them setup (+15.7 ps at SS), hold (+9.9 ps at FF), static IR drop (0.41%
+  against its 0.5% share), DRC, LVS, routing, equivalence, gate simulation,
+  crossings, power (63.2 mW) and the record. Its own target scripts pass on
+  the routed slice: utilization 51.3%, SLVT 10.7%, store read (+517.0 ps read
+  data, +142.5 ps address), no 128x64 macro.
 
 Open:
-- Slice electrical: 11 pins over the 320 ps slew limit at SS (worst
-  397.5 ps), scan flops driving 55 um wires across the store.
-- Slice clocks: 69.0 ps of clock-pin slew at TT on 3 of 4,512 pins, against
-  60 ps, on one leaf of an ungated branch.
-- Top: the detailed route of the top built on the rebuilt slice was still
-  converging (one violation after its fifteenth pass, 92 after its fifth,
-  whose report places all of them at the south mouth of the channel
-  between the template SRAMs) when this README was written,
-  so its routed database, GDS, whole `signoff` run, flat timing across both
-  levels, the flat scan shift simulation, the IR sum of both levels, SLVT in
-  all and the channel check on the routed top were not run. At global route
-  it read -142.5 ps setup at SS on one endpoint and -9.4 ps hold at FF with
-  the global-route estimate, and +29.7 ps setup with the placement estimate
-  of the same database (runs/top_route.rst).
-- The routed databases have no ECO stage that resizes or buffers cells: the
-  route repair stage swaps Vt flavours only, and a buffer ECO with a new
-  route stopped on pins without access (runs/slice_routed.rst).
-- `make signoff` has not been run from a clean checkout in one go. Its
-  slice steps were run one by one on the routed slice; its top steps were
-  not run.
+- Slice electrical: 1 pin at 325.9 ps against the 320 ps slew limit at SS
+  (11 pins, worst 397.5 ps, before the route ECO).
+- Slice clocks: 67.8 ps of clock-pin slew at TT on 3 of 4,512 pins,
+  against 60 ps. The far half of a split leaf keeps its buffer at the old
+  leaf's centre; moving it to its registers needs the slice rebuilt.
+- The route ECO reaches a clean route only by routing every signal net
+  again, because the router stops on a pin without an access point
+  (DRT-1231) whenever only the changed nets are routed (runs/route_eco.rst).
+  On the slice that took 31 minutes.
+- Top: the return-bus launch register now stands in the template channel
+  beside the read pins and the band under the SRAM pair is kept free. In a
+  trial on the earlier slice's abstract its detailed route then reached 0
+  violations after five passes, where it had not ended after sixteen.
+  Built on the ECO'd slice's abstract, it reached +43.5 ps setup at SS
+  and +13.3 ps hold at FF at global route (global-route estimate, no
+  overflow, 11,697 cells). Its detailed route was at 4 violations after its
+  sixth pass when this README was written (7,125 after the first), at the
+  north end of the template channel, where the staging buffer now sits
+  (runs/top_route.rst). So the top still has no routed database, GDS or
+  whole `signoff` run from this build, and flat timing across both levels,
+  the flat scan shift simulation, the IR sum, SLVT in all and the channel
+  check on the routed top were not run. In a trial on the earlier slice's
+  abstract the routed top read -7.6 ps hold at FF on two input ports into
+  the slices and 162 pins over the slew limit, whose causes the flow now
+  treats (ties, test_mode) or leaves to the route ECO (the return bus).
+- `make signoff` has not been run from a clean checkout in one go.
 
 The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +11.4 ps routed (sign-off); top open | runs/signoff.csv, runs/top_route.rst |
-| Hold at FF | 0 ps | slice +2.7 ps routed (sign-off) | runs/signoff.csv |
+| Clock `core_clk`, setup at SS | 943 ps | slice +15.7 ps routed (sign-off); top +43.5 ps at global route (estimate) | runs/signoff.csv, runs/top_route.rst |
+| Hold at FF | 0 ps | slice +9.9 ps routed (sign-off); top +13.3 ps at global route (estimate) | runs/signoff.csv, runs/top_route.rst |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
-| Slice cells | about 22,000 | 19,702 synthesized, 22,361 routed | runs/signoff.csv, sign-off report |
-| Top cells of its own | about 12,000 | 7,358 synthesized, 12,229 after global route | build reports of the top's synthesis and global route |
-| Slice utilization | 52% on the routed slice | 51.3% (3,463 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
-| SLVT share of cells | at most 32% | 10.5% slice routed; top and in all not read on routed views | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.41%; top not run | sign-off ir, runs/slice_power_grid.rst |
-| Store read cycle at SS | closes | read data +529.1 ps, read address +154.9 ps (routed, extracted) | scripts/report_store_read |
-| No 128x64 macro in any netlist | none | none in the slice's synthesized and routed netlists | scripts/check_no_128x64 |
-| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (placed) | scripts/check_channels |
+| Slice cells | about 22,000 | 19,702 synthesized, 22,364 routed | runs/signoff.csv, scripts/check_slvt |
+| Top cells of its own | about 12,000 | 11,697 after global route | stage report of the top's global route |
+| Slice utilization | 52% on the routed slice | 51.3% (3,462 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
+| SLVT share of cells | at most 32% | 10.7% slice routed; top and in all not read on routed views | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.41%; top not run | sign-off ir |
+| Store read cycle at SS | closes | read data +517.0 ps, read address +142.5 ps (routed, extracted) | scripts/report_store_read |
+| No 128x64 macro in any netlist | none | none in the slice's synthesized and routed netlists and the top's synthesized one | scripts/check_no_128x64 |
+| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (placed, floorplan unchanged since) | scripts/check_channels |
 
 Both levels are below their planned cell counts with the sizing parameter at
 its planned value (two header contexts); nothing was added to reach them.
