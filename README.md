@@ -42,7 +42,7 @@ Closed:
 
 Open:
 - Slice electrical: 1 pin at 325.9 ps against the 320 ps slew limit at SS
-  (11 pins, worst 397.5 ps, before the route ECO).
+  (11 pins, worst 397.5 ps, in the previous build, which had no route ECO).
 - Slice clocks: 67.8 ps of clock-pin slew at TT on 3 of 4,512 pins,
   against 60 ps. The far half of a split leaf keeps its buffer at the old
   leaf's centre; moving it to its registers needs the slice rebuilt.
@@ -56,8 +56,8 @@ Open:
   violations after five passes, where it had not ended after sixteen.
   Built on the ECO'd slice's abstract, it reached +43.5 ps setup at SS
   and +13.3 ps hold at FF at global route (global-route estimate, no
-  overflow, 11,697 cells). Its detailed route was at 4 violations after its
-  sixth pass when this README was written (7,125 after the first), at the
+  overflow, 11,697 cells). Its detailed route was still at 4 violations
+  after its eighth pass when this README was written (7,125 after the first), at the
   north end of the template channel, where the staging buffer now sits
   (runs/top_route.rst). So the top still has no routed database, GDS or
   whole `signoff` run from this build, and flat timing across both levels,
