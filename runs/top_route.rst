@@ -260,7 +260,7 @@ The global route ended without overflow in 6 minutes 20 seconds (8.1% of
 the tracks); its repair resized 429 cells and added 22 buffers for 548 slew
 violations, and 300 hold buffers. The detailed route went from 7,125
 violations after its first pass to 1,456, 980, 67 and 6 after its fifth,
-then 4 after the sixth, seventh and eighth, its passes taking 7 to 15
+then 4 after the sixth and the seventh, its passes taking 7 to 15
 minutes; it had not ended when this record was written. The four left after the fifth
 pass lie at the north end of the template channel and its north mouth,
 where the staging buffer now sits, each between a signal and a supply rail

@@ -57,7 +57,7 @@ Open:
   Built on the ECO'd slice's abstract, it reached +43.5 ps setup at SS
   and +13.3 ps hold at FF at global route (global-route estimate, no
   overflow, 11,697 cells). Its detailed route was still at 4 violations
-  after its eighth pass when this README was written (7,125 after the first), at the
+  after its seventh pass when this README was written (7,125 after the first), at the
   north end of the template channel, where the staging buffer now sits
   (runs/top_route.rst). So the top still has no routed database, GDS or
   whole `signoff` run from this build, and flat timing across both levels,
