@@ -82,9 +82,9 @@ reason = "raw core reset into each slice, which synchronizes it in its own reset
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_regs.u_slave.request_wdata"]
+from   = ["u_apb_regs.u_slave.done"]
 to     = ["scan_out"]
-reason = "end of the apb_clk scan chain, read by the tester in the shift mode only"
+reason = "end of the apb_clk scan chain (chain 17, stitched by location, so its last flop follows the placement), read by the tester in the shift mode only"
 
 # Structure
 [[allow]]
