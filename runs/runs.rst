@@ -168,6 +168,15 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 3,384 (51.3%)
+   * - `Top route <top_route.rst>`_, on the ECO'd slice, without the route ECO
+     - ipf_top
+     - GDS (whole sign-off run)
+     - +32.2
+     - 0.0
+     - +4.4 (-13.2 in the shift mode)
+     - 0
+     - 0
+     - 1,670
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -260,8 +260,8 @@ The global route ended without overflow in 6 minutes 20 seconds (8.1% of
 the tracks); its repair resized 429 cells and added 22 buffers for 548 slew
 violations, and 300 hold buffers. The detailed route went from 7,125
 violations after its first pass to 1,456, 980, 67 and 6 after its fifth,
-then 4 after the sixth and the seventh, its passes taking 7 to 15
-minutes; it had not ended when this record was written. The four left after the fifth
+then 4 after the sixth and the seventh, and 0 after the eighth, its passes
+taking 7 to 15 minutes (79 minutes in all). The four left after the fifth
 pass lie at the north end of the template channel and its north mouth,
 where the staging buffer now sits, each between a signal and a supply rail
 (M3 and M4 spacing), one of them on the byte clock of ``g_stage[63]``.
@@ -270,3 +270,30 @@ This build ran stage by stage with the flow's scripts and the settings of
 the flow's commit (the commands that ``make`` gives, at the same thread
 counts), in a build folder of its own, because its make folder held the
 stopped run.
+
+The route repair swapped no cell, and the top was finished (fill, final
+views, GDS with the four slices streamed in) without the route ECO stage,
+whose full route again would have taken about as long. Final stage report
+(extracted):
+
+::
+
+   report_stage: 10_final SS setup 32.15416834537304 hold 30.230679191948454, FF setup 259.7031489134343 hold 4.392625170057111
+
+The whole ``signoff`` run of the top (``--record``) passed 26 checks and
+failed four:
+
+::
+
+   SIGNOFF FAIL ipf_top (not signed off): 26 passed; failed: crossings, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, record
+   fail hold/shift/FF: -0.013206 ns (at least 0), scan_in[17] to u_apb_regs.u_slave.read_data[10]$_DFF_P_/SI; 1 of 7834 endpoints miss, by 0.01321 ns in all
+   fail slew/func/SS: 91 pins over; worst _07908_/Y 0.4097 ns (at most 0.32), _07925_/Y 0.4019 ns (at most 0.32)
+   fail ipf_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_regs.u_slave.done (apb_clk) to scan_out[17] (core_clk)
+
+DRC, LVS, clocks (32.1 ps worst clock-pin slew), IR (1.12% VDD, 1.04% VSS
+against 1.5%) and power (26.8 mW at TT) passed. The apb_clk chain now ends
+on ``u_apb_regs.u_slave.done``; with the crossing entry renamed to it,
+``signoff run --only crossings`` passed 9 of 9. The first two misses and the
+slice's open items are in signoff/pending. The routed picture is
+runs/ipf_top_routed.png.

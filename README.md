@@ -14,7 +14,7 @@ macros in two banks, because the platform release used here withdraws the
 128x64 two-port macro. The build makes a run-time copy of the ASAP7 platform
 without it.
 
-![The top level after placement: four slices along the south edge, the template SRAMs in the north band](runs/ipf_top_placed.png)
+![The routed top: four slices along the south edge, the template SRAMs in the north band](runs/ipf_top_routed.png)
 
 ## Status
 
@@ -23,8 +23,8 @@ with the flow of commit 9175e54, which later commits leave unchanged for the
 slice: it went through its clock tree again, the route ECO stage and a whole
 `signoff` run (runs/route_eco.rst, runs/signoff.csv). The top's figures come
 from the top built on that slice's abstract with the flow of commit a381505,
-run stage by stage with the flow's scripts in a build folder of its own
-(runs/top_route.rst).
+run stage by stage with the flow's scripts in a build folder of its own,
+without the route ECO stage that `make` runs (runs/top_route.rst).
 
 Closed:
 - The specification, the interface and the review table (DR-1 to DR-21).
@@ -50,41 +50,46 @@ Open:
   again, because the router stops on a pin without an access point
   (DRT-1231) whenever only the changed nets are routed (runs/route_eco.rst).
   On the slice that took 31 minutes.
-- Top: the return-bus launch register now stands in the template channel
-  beside the read pins and the band under the SRAM pair is kept free. In a
-  trial on the earlier slice's abstract its detailed route then reached 0
-  violations after five passes, where it had not ended after sixteen.
-  Built on the ECO'd slice's abstract, it reached +43.5 ps setup at SS
-  and +13.3 ps hold at FF at global route (global-route estimate, no
-  overflow, 11,697 cells). Its detailed route was still at 4 violations
-  after its seventh pass when this README was written (7,125 after the first), at the
-  north end of the template channel, where the staging buffer now sits
-  (runs/top_route.rst). So the top still has no routed database, GDS or
-  whole `signoff` run from this build, and flat timing across both levels,
-  the flat scan shift simulation, the IR sum, SLVT in all and the channel
-  check on the routed top were not run. In a trial on the earlier slice's
-  abstract the routed top read -7.6 ps hold at FF on two input ports into
-  the slices and 162 pins over the slew limit, whose causes the flow now
-  treats (ties, test_mode) or leaves to the route ECO (the return bus).
+- Top: routed (0 router violations after eight passes of 7 to 15 minutes),
+  streamed with the four slices, and taken through a whole `signoff` run:
+  26 checks pass, among them setup (+32.2 ps at SS), DRC, LVS, routing,
+  equivalence, gate simulation, clocks, power (26.8 mW) and static IR drop
+  (1.12% against its 1.5% share), and its figures are recorded in
+  runs/signoff.csv. Open in signoff/pending: hold in the shift mode
+  (-13.2 ps at FF, scan_in[17] into the apb_clk chain), 91 pins over the
+  slew limit (worst 409.7 ps, the return bus), and levels (no passing run of
+  the slice). Crossings failed in that run because the apb_clk chain now
+  ends on another flop; with the entry renamed, `signoff --only crossings`
+  passes 9 of 9. The top was finished without its route ECO stage, which
+  would buffer the return bus, because the ECO's full route again takes
+  about as long as the top's detailed route (runs/top_route.rst).
+- Flat timing across both levels (scripts/flat_timing, extracted): the
+  functional mode passes (setup +15.7 ps at SS, hold +10.2 ps at FF); the
+  shift mode misses setup by 168.1 ps at SS from core_rst_n through a slice
+  to rx0_tready, and hold by 13.2 ps at FF (the path above). The flat scan
+  shift simulation of all 18 top chains and 4 slice chains through the
+  routed netlists passes, as do the IR sum (1.53% VDD, 1.44% VSS, at most
+  2%), SLVT (top 13.4%, all 11.0%), the channel and floorplan checks and
+  the 128x64 check on both routed netlists.
 - `make signoff` has not been run from a clean checkout in one go.
 
 The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +15.7 ps routed (sign-off); top +43.5 ps at global route (estimate) | runs/signoff.csv, runs/top_route.rst |
-| Hold at FF | 0 ps | slice +9.9 ps routed (sign-off); top +13.3 ps at global route (estimate) | runs/signoff.csv, runs/top_route.rst |
+| Clock `core_clk`, setup at SS | 943 ps | slice +15.7 ps, top +32.2 ps routed (sign-off); flat +15.7 ps | runs/signoff.csv, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +9.9 ps routed (sign-off); top -13.2 ps in the shift mode, functional mode flat +10.2 ps | runs/signoff.csv, scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
 | Slice cells | about 22,000 | 19,702 synthesized, 22,364 routed | runs/signoff.csv, scripts/check_slvt |
-| Top cells of its own | about 12,000 | 11,697 after global route | stage report of the top's global route |
+| Top cells of its own | about 12,000 | 7,351 synthesized, 11,697 routed | runs/signoff.csv, scripts/check_slvt |
 | Slice utilization | 52% on the routed slice | 51.3% (3,462 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
-| SLVT share of cells | at most 32% | 10.7% slice routed; top and in all not read on routed views | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.41%; top not run | sign-off ir |
+| SLVT share of cells | at most 32% | slice 10.7%, top 13.4%, all 11.0% (routed) | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.41%, top 1.12%, sum 1.53% | sign-off ir, scripts/check_ir_sum |
 | Store read cycle at SS | closes | read data +517.0 ps, read address +142.5 ps (routed, extracted) | scripts/report_store_read |
-| No 128x64 macro in any netlist | none | none in the slice's synthesized and routed netlists and the top's synthesized one | scripts/check_no_128x64 |
-| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (placed, floorplan unchanged since) | scripts/check_channels |
+| No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels | scripts/check_no_128x64 |
+| Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (routed) | scripts/check_channels |
 
 Both levels are below their planned cell counts with the sizing parameter at
 its planned value (two header contexts); nothing was added to reach them.
