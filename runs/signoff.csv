@@ -3,19 +3,19 @@ ipf_slice,bench_egress_beat_permille,999
 ipf_slice,bench_egress_bytes_per_cycle,30.95
 ipf_slice,bench_first_beat_latency_cycles,8
 ipf_slice,bench_jumbo_cycles,314
-ipf_slice,cell_area_um2,3383.93
+ipf_slice,cell_area_um2,3383.43
 ipf_slice,core_area_um2,8626.69
 ipf_slice,die_area_um2,8909.43
 ipf_slice,excepted_endpoints,20
 ipf_slice,exceptions,8
-ipf_slice,hold_slack_ns,0.009915
+ipf_slice,hold_slack_ns,0.010135
 ipf_slice,max_delays_ns,11.886
 ipf_slice,period_ns,0.943
-ipf_slice,power_mw,63.2234
-ipf_slice,setup_slack_ns,0.015715
+ipf_slice,power_mw,63.2316
+ipf_slice,setup_slack_ns,0.003761
 ipf_slice,synth_cells,19702
 ipf_slice,timed_endpoints,19929
-ipf_slice,wire_length_um,206483
+ipf_slice,wire_length_um,207297
 ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95
 ipf_top,bench_first_beat_latency_cycles,8

@@ -613,6 +613,7 @@ proc split_wide_leaves {span} {
         set halves [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]]
         lassign [$inst getLocation] buffer_x buffer_y
         set far  ""
+        set near ""
         set reach -1
         foreach half $halves {
             set x [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 0}]] / [llength $half]}]
@@ -620,9 +621,20 @@ proc split_wide_leaves {span} {
             set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
             if {$distance > $reach} {
                 set reach $distance
-                set far   [list $x $y $half]
+                if {$far ne ""} {
+                    set near $far
+                }
+                set far [list $x $y $half]
+            } else {
+                set near [list $x $y $half]
             }
         }
+
+        # The buffer that keeps the near half moves to that half's centre, so
+        # that neither half is driven from the old leaf's centre
+        lassign $near near_x near_y
+        $inst setLocation $near_x $near_y
+        $inst setPlacementStatus PLACED
 
         lassign $far x y half
         # A leaf split in an earlier round already has a _far copy

@@ -54,6 +54,109 @@ set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
+# The repair can pass over a net whose driver reads inside the limit while a
+# load behind its wire reads over it: on the slice, an AO21x1 at 310.5 ps
+# drove a pin at 328.6 ps through 19 fF and kept its size. Each driver that
+# the repair left unchanged, and whose net still reads a load over the
+# margin on the extracted routes, takes the next stronger cell of its family
+# and flavour. Registers and clock gates keep their cells.
+proc drive_strength {name} {
+    if {![regexp {^.+?x(p?)(\d+)(p(\d+))?f?_ASAP7_75t_[A-Z]+$} $name -> point whole - fraction]} {
+        return {}
+    }
+    if {$point ne ""} {
+        return [expr "0.$whole"]
+    }
+    return [expr {$fraction eq "" ? $whole : "$whole.$fraction"}]
+}
+proc stronger_master {master} {
+    set name [$master getName]
+    set drive [drive_strength $name]
+    if {$drive eq "" || ![regexp {^(.+?)x(p?\d+(p\d+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> family - - - flavour]} {
+        return NULL
+    }
+    set best NULL
+    set best_drive {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set candidate_name [$candidate getName]
+            # The flow bars the half-strength cells (the platform's dont-use list)
+            if {![string match ${family}x*$flavour $candidate_name]
+                || [string match *x1p*_ASAP7* $candidate_name] || [string match *xp*_ASAP7* $candidate_name]} {
+                continue
+            }
+            if {![regexp "^[string map {. \\.} $family]x\\d+f?$flavour\$" $candidate_name]} {
+                continue
+            }
+            set candidate_drive [drive_strength $candidate_name]
+            if {$candidate_drive ne "" && $candidate_drive > $drive
+                && ($best_drive eq "" || $candidate_drive < $best_drive)} {
+                set best $candidate
+                set best_drive $candidate_drive
+            }
+        }
+    }
+    return $best
+}
+set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
+set upsized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$master getName]
+        || [$master isBlock] || [string match {SDF*} [$master getName]] || [string match {DFF*} [$master getName]]
+        || [string match {ICG*} [$master getName]] || [string match {DHL*} [$master getName]]
+        || [string match {DLL*} [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set path "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            set pin [sta::find_pin $path]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "route_eco: no timing pin for $path"
+            }
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $slew_target} {
+            set stronger [stronger_master $master]
+            if {$stronger eq "NULL"} {
+                puts "route_eco: $name ([$master getName]) drives a load at [format %.1f $worst] ps and has no stronger cell"
+                continue
+            }
+            puts "route_eco: $name [$master getName] -> [$stronger getName], a load at [format %.1f $worst] ps"
+            $inst swapMaster $stronger
+            incr upsized
+            break
+        }
+    }
+}
+puts "route_eco: $upsized drivers upsized"
+
+# Hold on the extracted routes. The route repair slows cells by flavour only,
+# which cannot delay a path whose cells are at the slowest flavour already:
+# on the top, the input buffers into the slices read -3.5 ps at FF after
+# its swaps. Delay cells go on every path still under the margin; the
+# resizer keeps setup as it is.
+set eco_hold_margin 3.0
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_before < $eco_hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+}
+puts [format "route_eco: hold %.1f ps before, %.1f ps after its repair" $hold_before \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Only new and resized cells move: the rest are locked while the detailed
 # placer legalizes, and placed again after it
 set changed_insts {}
@@ -135,14 +238,16 @@ global_connect
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router stopped on a pin of an untouched cell that it found without an
+# The router can stop on a pin of an untouched cell that it finds without an
 # access point (DRT-1231): on the slice, the scan-enable pin of one input
-# register far from every new buffer, whichever nets were routed again, and
-# with the wires of every net within 5 um of the new buffers removed too. The
-# access points read back with the routed database are therefore computed
-# again first. Should the router still stop, every signal wire is removed and
-# the router routes the level again on its global-route guides.
-proc eco_route {} {
+# register far from every new buffer. The access points read back with the
+# routed database are therefore computed again first. Should the router still
+# stop, the wires of every net on the named pin's cell are removed as well and
+# the changed nets are routed again, for a few rounds. Only if that does not
+# settle it is every signal wire removed, and the router routes the level again
+# on its global-route guides.
+set eco_route_rounds 4
+proc eco_detailed_route {} {
     global reports
     pin_access
     detailed_route \
@@ -150,11 +255,62 @@ proc eco_route {} {
         -drc_report_iter_step  5 \
         -verbose               1
 }
+proc eco_route {round} {
+    global reports
+    set log $reports/9_route_eco_route_$round.log
+    file delete $log
+    # tee takes one command and copies the router's messages into the log
+    set failed [catch {tee -file $log eco_detailed_route} message]
+    if {!$failed} {
+        return {}
+    }
+    # The pins that the router names, with the escapes of its message removed
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins [string map {\\ {}} $pin]
+    }
+    if {[llength $pins] == 0} {
+        error "route_eco: the route stopped ($message) without naming a pin, see $log"
+    }
+    return $pins
+}
+proc instance_nets {pin} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        error "route_eco: the router names $pin, whose cell is not in the block"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
 if {$rerouted > 0} {
-    if {[catch eco_route message]} {
-        puts "route_eco: the route stopped ($message); every signal net is routed again"
-        puts "route_eco: [destroy_wires [$block getNets]] nets to route again"
-        eco_route
+    set round 1
+    while {[llength [set pins [eco_route $round]]] > 0} {
+        if {$round >= $eco_route_rounds} {
+            puts "route_eco: the route still stopped after $round rounds ($pins); every signal net is routed again"
+            puts "route_eco: [destroy_wires [$block getNets]] nets to route again"
+            incr round
+            if {[llength [eco_route $round]] > 0} {
+                error "route_eco: the route of every signal net stopped, see $reports/9_route_eco_route_$round.log"
+            }
+            break
+        }
+        set nets {}
+        foreach pin $pins {
+            lappend nets {*}[instance_nets $pin]
+        }
+        puts "route_eco: round $round stopped on [join $pins {, }] (DRT-1231); the wires of\
+              [destroy_wires $nets] nets on those cells are removed and the route runs again"
+        incr round
     }
 }
 set markers 0

@@ -47,31 +47,48 @@ proc worst {side} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
+# The cells that drive along each path, taken before any swap: a swap updates
+# the timing, which leaves the path ends found before it dangling (a hold
+# swap on the top crashed on the next path end with signal 11).
+proc path_cells {path_delay slack_max} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $path_delay -slack_max $slack_max \
+                          -group_path_count 200 -endpoint_path_count 1] {
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_driver] && ![$pin is_top_level_port]} {
+                lappend cells [get_cells -of_objects $pin]
+            }
+        }
+        lappend paths $cells
+    }
+    return $paths
+}
+
 set setup_slack [worst max]
 set hold_slack  [worst min]
 puts [format "route_repair: setup %.1f ps, hold %.1f ps on the routes" $setup_slack $hold_slack]
 
-# Setup: cells on a path short of setup, from the startpoint on, become one
-# flavour faster while hold keeps its slack. The resizer's own Vt swap
-# crashed here on the routed database (signal 11 in the global router's
-# callback of swapMaster).
+# Setup: cells on a path under the setup target, from the startpoint on,
+# become one flavour faster while hold keeps its slack (or 2 ps, if it had
+# more). The target allows for sign-off's own reading of the routes: on the
+# slice it read setup 2.2 ps below this stage's (-1.4 ps against +0.8 ps, on
+# an input path). The resizer's own Vt swap crashed here on the routed
+# database (signal 11 in the global router's callback of swapMaster).
+set setup_target 5.0
+set hold_floor   [expr {min($hold_slack, 2.0)}]
 set swapped_setup 0
-for {set pass 0} {$pass < 6 && [worst max] < 0} {incr pass} {
+for {set pass 0} {$pass < 6 && [worst max] < $setup_target} {incr pass} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
-                          -group_path_count 200 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {![$pin is_driver] || [$pin is_top_level_port]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
+    foreach cells [path_cells max $setup_target] {
+        foreach inst $cells {
             set master [get_property $inst ref_name]
             set faster [flavour $master -1]
             if {$faster eq ""} {
                 continue
             }
             replace_cell $inst $faster
-            if {[worst min] < 0} {
+            if {[worst min] < $hold_floor} {
                 replace_cell $inst $master
                 continue
             }
@@ -85,19 +102,16 @@ for {set pass 0} {$pass < 6 && [worst max] < 0} {incr pass} {
 }
 puts [format "route_repair: %d cells faster, setup %.1f ps" $swapped_setup [worst max]]
 
-# Hold: cells on a path under 2 ps of slack, from the endpoint back, become
-# one flavour slower while setup keeps its slack
+# Hold: cells on a path under 2 ps of slack (find_timing_paths takes its
+# slack in the user's units, ps), from the endpoint back, become
+# one flavour slower while setup keeps its slack (or the setup target)
 set target  2.0
+set setup_floor [expr {min([worst max], $setup_target)}]
 set swapped 0
 for {set pass 0} {$pass < 6 && [worst min] < $target} {incr pass} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $target] \
-                          -group_path_count 200 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {![$pin is_driver] || [$pin is_top_level_port]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
+    foreach cells [path_cells min $target] {
+        foreach inst [lreverse $cells] {
             set master [get_property $inst ref_name]
             if {[string match *DFF* $master] || [string match SDF* $master]} {
                 continue
@@ -107,7 +121,7 @@ for {set pass 0} {$pass < 6 && [worst min] < $target} {incr pass} {
                 continue
             }
             replace_cell $inst $slower
-            if {[worst max] < 0} {
+            if {[worst max] < $setup_floor} {
                 replace_cell $inst $master
                 continue
             }

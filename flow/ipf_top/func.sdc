@@ -71,10 +71,20 @@ set tx_outputs [get_ports {tx*_tdata[*] tx*_tkeep[*] tx*_tuser tx*_tlast tx*_tva
 set tx_inputs  [get_ports tx*_tready]
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set core_inputs  [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {scan_out[*]}]
-set apb_side_inputs  [get_ports apb_rst_n]
-set apb_side_outputs [get_ports irq]
+# Chains 0 to 16 shift on core_clk, chain 17 on apb_clk (specification,
+# Scan and clock gating), so chain 17's ports are budgeted on apb_clk. On
+# core_clk, its input had no hold check to the apb_clk registers, and the
+# flow left its first flop short of hold in the shift mode.
+set core_scan_in  {}
+set core_scan_out {}
+for {set bit 0} {$bit < 17} {incr bit} {
+    lappend core_scan_in  "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_inputs  [concat [get_ports {core_rst_n test_mode scan_en}] [get_ports $core_scan_in]]
+set core_outputs [get_ports $core_scan_out]
+set apb_side_inputs  [get_ports {apb_rst_n scan_in[17]}]
+set apb_side_outputs [get_ports {irq scan_out[17]}]
 
 # The packet buffer abuts the ingress pins, and the MAC sits across a channel
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $rx_inputs
@@ -86,6 +96,12 @@ set_load 5 $tx_outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
     [concat $apb_inputs $core_inputs $apb_side_inputs [get_ports {core_clk apb_clk}]]
 set_load 5 [concat $apb_outputs $core_outputs $apb_side_outputs]
+
+# The standard cells' 320 ps transition limit also holds at the slices' input
+# pins, which their timing views leave without a limit. The return bus and the
+# reset reach the four slices over about 300 um, and their far pins read up
+# to 696 ps at global route without it.
+set_max_transition 320 [current_design]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -43,6 +43,12 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The standard cells' 320 ps transition limit also holds at the slices' input
+# pins, which their timing views leave without a limit. The return bus and the
+# reset reach the four slices over about 300 um, and their far pins read up
+# to 696 ps at global route without it.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
