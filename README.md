@@ -18,13 +18,13 @@ without it.
 
 ## Status
 
-The design is not signed off. The slice's figures come from the slice built
-with the flow of commit 9175e54, which later commits leave unchanged for the
-slice: it went through its clock tree again, the route ECO stage and a whole
-`signoff` run (runs/route_eco.rst, runs/signoff.csv). The top's figures come
-from the top built on that slice's abstract with the flow of commit a381505,
-run stage by stage with the flow's scripts in a build folder of its own,
-without the route ECO stage that `make` runs (runs/top_route.rst).
+The slice is signed off: its whole `signoff` run reads SIGNOFF PASS
+(runs/slice_closure.rst). Its figures come from the slice built by `make
+slice-final` with the flow of commit dd3990b. The top is not signed off. Its
+figures come from the top built on an earlier slice's abstract with the flow
+of commit a381505, run stage by stage with the flow's scripts in a build
+folder of its own, without the route ECO stage that `make` runs
+(runs/top_route.rst).
 
 Closed:
 - The specification, the interface and the review table (DR-1 to DR-21).
@@ -32,24 +32,21 @@ Closed:
   self-checking bench of nine runs passes at both levels, with coverage
   (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 28 of
   30) in CI.
-- The slice, placed, routed, repaired by the route ECO and streamed: its
-  whole `signoff` run passes every check but electrical and clocks, among
-  them setup (+15.7 ps at SS), hold (+9.9 ps at FF), static IR drop (0.41%
-  against its 0.5% share), DRC, LVS, routing, equivalence, gate simulation,
-  crossings, power (63.2 mW) and the record. Its own target scripts pass on
-  the routed slice: utilization 51.3%, SLVT 10.7%, store read (+517.0 ps read
-  data, +142.5 ps address), no 128x64 macro.
+- The slice, placed, routed, repaired by the route ECO, streamed and signed
+  off: SIGNOFF PASS with 27 checks, among them setup (+3.8 ps at SS), hold
+  (+10.1 ps at FF), electrical, clocks, static IR drop, DRC, LVS, routing,
+  equivalence, gate simulation, crossings, power (63.2 mW) and the record
+  (runs/signoff.csv). Its own target scripts pass on this build: utilization
+  51.3%, SLVT 10.5%, store read (+509.0 ps read data, +122.4 ps address),
+  floorplan and pin order, no 128x64 macro.
 
 Open:
-- Slice electrical: 1 pin at 325.9 ps against the 320 ps slew limit at SS
-  (11 pins, worst 397.5 ps, in the previous build, which had no route ECO).
-- Slice clocks: 67.8 ps of clock-pin slew at TT on 3 of 4,512 pins,
-  against 60 ps. The far half of a split leaf keeps its buffer at the old
-  leaf's centre; moving it to its registers needs the slice rebuilt.
-- The route ECO reaches a clean route only by routing every signal net
-  again, because the router stops on a pin without an access point
-  (DRT-1231) whenever only the changed nets are routed (runs/route_eco.rst).
-  On the slice that took 31 minutes.
+- The route ECO's detailed route of the changed nets: on the previous slice
+  it stopped on a pin without an access point (DRT-1231) and the stage
+  routed every signal net again (31 minutes). On this slice it did not stop
+  (15 minutes). The stage now removes the named cell's wires and routes
+  again on such a stop, which has not yet run on a level (runs/route_eco.rst,
+  runs/slice_closure.rst).
 - Top: routed (0 router violations after eight passes of 7 to 15 minutes),
   streamed with the four slices, and taken through a whole `signoff` run:
   26 checks pass, among them setup (+32.2 ps at SS), DRC, LVS, routing,
@@ -77,17 +74,17 @@ The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +15.7 ps, top +32.2 ps routed (sign-off); flat +15.7 ps | runs/signoff.csv, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +9.9 ps routed (sign-off); top -13.2 ps in the shift mode, functional mode flat +10.2 ps | runs/signoff.csv, scripts/flat_timing |
+| Clock `core_clk`, setup at SS | 943 ps | slice +3.8 ps, top +32.2 ps routed (sign-off); flat +15.7 ps | runs/signoff.csv, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +10.1 ps routed (sign-off); top -13.2 ps in the shift mode, functional mode flat +10.2 ps | runs/signoff.csv, scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
-| Slice cells | about 22,000 | 19,702 synthesized, 22,364 routed | runs/signoff.csv, scripts/check_slvt |
+| Slice cells | about 22,000 | 19,702 synthesized, 22,352 routed | runs/signoff.csv, scripts/check_slvt |
 | Top cells of its own | about 12,000 | 7,351 synthesized, 11,697 routed | runs/signoff.csv, scripts/check_slvt |
 | Slice utilization | 52% on the routed slice | 51.3% (3,462 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
-| SLVT share of cells | at most 32% | slice 10.7%, top 13.4%, all 11.0% (routed) | scripts/check_slvt |
+| SLVT share of cells | at most 32% | slice 10.5%, top 13.4%, all 11.0% (routed) | scripts/check_slvt |
 | Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.41%, top 1.12%, sum 1.53% | sign-off ir, scripts/check_ir_sum |
-| Store read cycle at SS | closes | read data +517.0 ps, read address +142.5 ps (routed, extracted) | scripts/report_store_read |
+| Store read cycle at SS | closes | read data +509.0 ps, read address +122.4 ps (routed, extracted) | scripts/report_store_read |
 | No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels | scripts/check_no_128x64 |
 | Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (routed) | scripts/check_channels |
 
