@@ -297,3 +297,66 @@ on ``u_apb_regs.u_slave.done``; with the crossing entry renamed to it,
 ``signoff run --only crossings`` passed 9 of 9. The first two misses and the
 slice's open items are in signoff/pending. The routed picture is
 runs/ipf_top_routed.png.
+
+8. Transition limit at the slices' inputs, chain 17 on apb_clk
+----------------------------------------------------------------
+
+The 91 slew misses of the run above were the return bus. Read on that
+top's global-route database, ``rsp_data[182]`` ran from an INVx4 to the
+four slices over about 300 um: 336.7 ps at the driver and 379.7 to
+463.9 ps at the slice pins with the global-route estimate, 409.7 ps and
+466.4 to 597.9 ps on the extracted routes. ``repair_design`` at global
+route (20% margin) had upsized the driver to INVx5 and counted the net as
+repaired, though it still read 273.9 ps at the driver. The slices' timing
+views carry no transition limit on their inputs, so 1,508 slice input pins
+read over 320 ps (worst 696.4 ps) and no repair saw them.
+
+Probes on that database, each running ``repair_design`` (20% margin), the
+incremental global route and a new estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Buffers
+     - Slice input pins over 320 ps after
+     - Setup SS, worst hold, before any hold repair (estimate)
+   * - ``-max_wire_length 150``
+     - 1,261 in 565 nets
+     - 1,485
+     - +40.0 ps, +13.2 ps
+   * - ``set_max_transition 320`` on the design
+     - 1,430 in 547 nets
+     - 0
+     - +42.1 ps, -13.6 ps
+   * - both
+     - 1,480 in 565 nets
+     - 0
+     - +42.0 ps, -13.6 ps
+
+The top's constraints (func and shift) now set the 320 ps limit on every
+pin of the design, the slices' inputs included, so the flow repairs those
+pins and sign-off judges them. The same reading showed the reset: one BUFx4
+drove core_rst_n to the four slices through 82.6 fF, 288 ps of wire delay
+to a slice's input buffer, on the path that misses flat timing in the shift
+mode.
+
+The shift-mode hold miss was ``scan_in[17]``, which the top's functional
+constraints budgeted on core_clk. Chain 17 shifts on apb_clk, and the flow
+gives no hold check from a core_clk input to apb_clk registers (the two
+clocks' crossings have false hold paths), so its first flop was never
+repaired. Chain 17's ports are now budgeted on apb_clk, like apb_rst_n and
+irq, and its last flop no longer makes a crossing to ``scan_out[17]``: the
+crossing entry for it is removed, and ``signoff run --only crossings`` on a
+trial top built with these constraints passed 8 of 8.
+
+A trial on the earlier slice abstract with these constraints read, at
+global route, setup +33.3 ps at SS and hold +10.6 ps at FF with no overflow;
+the tree stage's repair added 340 buffers for 189 slew violations and the
+global route's 366 buffers for 193. Its detailed route read setup +4.1 ps
+and hold -5.5 ps at FF on the extracted routes; the route repair's hold
+loop then crashed (signal 11) on a path end found before a swap, which
+route_repair.tcl now avoids (slice_closure.rst). Its swaps left hold at
+-3.5 ps, on the ingress inputs into the slices (``rx2_tdata[243]``), whose
+buffers were already of the slowest flavour. The route ECO therefore now
+repairs hold with delay cells where it reads under 3 ps.

@@ -80,12 +80,6 @@ from   = ["core_rst_n"]
 to     = ["u_slice*.core_rst_n"]
 reason = "raw core reset into each slice, which synchronizes it in its own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_apb_regs.u_slave.done"]
-to     = ["scan_out"]
-reason = "end of the apb_clk scan chain (chain 17, stitched by location, so its last flop follows the placement), read by the tester in the shift mode only"
-
 # Structure
 [[allow]]
 what   = "unread_input"
