@@ -54,3 +54,10 @@ router stopped in its third pass on ``u_template_table.g_stage[32].
 stage_byte[1]$_DFF_P_/D`` without an access point and went on to the full
 route. That trial was stopped there. The top's repair margins before routing
 were raised so that the ECO finds less to do (top_route.rst).
+
+4. Later runs
+-------------
+
+The slice built with the upsizing and hold steps, and the top's ECO run
+whose new buffer on the return bus made setup far worse, are recorded in
+slice_closure.rst and top_route.rst (sections 9 and 10).

@@ -177,6 +177,24 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 1,670
+   * - `Slice closure <slice_closure.rst>`_, leaf buffer moved, route repair to +5 ps
+     - ipf_slice
+     - GDS and abstract (SIGNOFF PASS)
+     - +3.8
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 3,383 (51.3%)
+   * - `Top route <top_route.rst>`_, on the signed-off slice, without the route ECO
+     - ipf_top
+     - GDS (whole sign-off run)
+     - +23.4
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 2,052
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

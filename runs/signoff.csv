@@ -20,16 +20,16 @@ ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95
 ipf_top,bench_first_beat_latency_cycles,8
 ipf_top,bench_jumbo_cycles,314
-ipf_top,cell_area_um2,1670.36
+ipf_top,cell_area_um2,2051.7
 ipf_top,core_area_um2,84480
 ipf_top,die_area_um2,85548.4
-ipf_top,excepted_endpoints,538
+ipf_top,excepted_endpoints,534
 ipf_top,exceptions,20
-ipf_top,hold_slack_ns,-0.013206
+ipf_top,hold_slack_ns,0.007266
 ipf_top,max_delays_ns,32.829
 ipf_top,period_ns,0.943
-ipf_top,power_mw,26.8344
-ipf_top,setup_slack_ns,0.032154
+ipf_top,power_mw,279.852
+ipf_top,setup_slack_ns,0.023436
 ipf_top,synth_cells,7351
 ipf_top,timed_endpoints,18144
-ipf_top,wire_length_um,371358
+ipf_top,wire_length_um,409064

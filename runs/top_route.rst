@@ -360,3 +360,112 @@ route_repair.tcl now avoids (slice_closure.rst). Its swaps left hold at
 -3.5 ps, on the ingress inputs into the slices (``rx2_tdata[243]``), whose
 buffers were already of the slowest flavour. The route ECO therefore now
 repairs hold with delay cells where it reads under 3 ps.
+
+9. Top on the signed-off slice
+------------------------------
+
+``make top-final`` (flow of commit dd3990b, 6 threads) built the top on the
+abstract of the signed-off slice (slice_closure.rst). Synthesis ran again
+and gave the same netlist, so the stages before the tree were kept by their
+content stamps. Stage reports (SS setup, FF hold):
+
+::
+
+   report_stage: 7_clock_tree SS setup 25.71776135669254 hold 21.42580565979557, FF setup 259.1440961071504 hold 2.4516777595005386
+   report_stage: 8_global_route_before_repair SS setup -97.79788129547416 hold -71.86060109036045, FF setup 247.17072931678348 hold -42.34471124009744
+   report_stage: 8_global_route SS setup 34.17277585681246 hold 22.73128916409313, FF setup 234.8541925881337 hold 13.566481325918547
+   report_stage: 9_detail_route SS setup 23.4364750765772 hold 18.393897589731825, FF setup 255.49829021316717 hold 5.648162515834772
+
+The tree stage's repair added 233 buffers for 119 slew violations and 590
+hold buffers; the global route's added 388 buffers for 221 slew violations,
+resized 62 cells and added 1,282 hold buffers (1,316 endpoints), and ended
+without overflow (8.9% of the tracks) after 13 minutes. The detailed route
+took 116 minutes: 5,799 violations after its first pass, then 1,549, 1,293,
+62, 50, 34, 34 and 0, its passes taking 8 to 29 minutes. The route repair
+found setup and hold positive (+23.4 ps, +5.6 ps) and swapped nothing.
+
+The route ECO then found 58 slew violations, added 59 buffers, resized 3
+cells and upsized 16 drivers (INVx3 to INVx4 on the return bus, loads at up
+to 360.3 ps), with hold at +5.6 ps, and routed 135 nets again. Its detailed
+route ran the whole top again: 3,881 violations after its first pass, then
+592 and 506. In a trial on the earlier slice abstract (331 cells, 632 nets
+to route again, 240 hold buffers) it read 3,739, 692, 546 and 88 after 75
+minutes at 4 threads and was stopped. Neither stopped on DRT-1231.
+
+While the ECO's route ran, the top was also finished by hand from make's
+route repair database with the flow's final stage (fill, final views) and
+GDS recipe, without the route ECO, in a build folder of its own. Its final
+stage report equals the detailed route's above.
+
+The ECO's route then reached 0 violations after eight passes (26, 22, 10,
+10 and 0 after the fourth to the eighth; 59 minutes for the stage), and
+make finished the top. Its final stage report:
+
+::
+
+   report_stage: 10_final SS setup -857.1989818907879 hold 18.493318061984272, FF setup -385.17889032340884 hold 3.619243808012948
+
+The worst path runs from ``u_arbiter.rsp_data[284]`` through ``_07806_``
+(INVx3) to ``wire11105``, a BUFx2 that the ECO's ``repair_design`` added to
+drive 110.8 fF of the return bus: 347.5 ps of slew at its output and
+2,476 ps at ``u_slice2/tpl_rsp_data[284]``. The stage's repair reads the
+unchanged nets on the detailed route's parasitics, but the nets that it
+creates get only wire-load estimates (``EST-0027``), so it chose the buffer
+for a load that it did not see. The ECO needs parasitics for its new nets
+(the incremental global route's, for one) and a second reading before it is
+trusted at the top. The presented top is the one finished without it.
+
+10. Sign-off of the presented top
+---------------------------------
+
+The whole ``signoff run signoff/ipf_top.toml --record`` on the top finished
+without the ECO read:
+
+::
+
+   SIGNOFF OPEN ipf_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, record
+
+Setup +23.4 ps at SS and hold +7.3 ps passed in both modes, as did DRC,
+LVS, routing, equivalence, gate simulation, crossings (8 of 8), clocks and
+levels. The figures went to runs/signoff.csv (power 279.85 mW, 2,051.7 um2
+of cells, 409,060 um of wire). Open, in signoff/pending:
+
+::
+
+   fail slew/func/SS: 67 pins over; worst u_slice2/tpl_rsp_data[393] 0.4796 ns (at most 0.32), place4944/A 0.4771 ns (at most 0.32)
+   fail slew/func/TT: 6 pins over; worst u_slice2/tpl_rsp_data[393] 0.3755 ns (at most 0.32), place4944/A 0.3725 ns (at most 0.32)
+   fail slew/func/FF: 16 pins over; worst u_template_table.g_stage[34].stage_byte[2]$_DFF_P_/SE 0.3299 ns (at most 0.32)
+   fail drop/VDD: 4.8004 % (at most 1.5), 33.6 mV at u_slice1 (154.872, 54.357)
+   fail drop/VSS: 5.0651 % (at most 1.5), 35.5 mV at u_slice2 (257.688, 53.973)
+
+The IR drop is new: with the slice signed off, sign-off counts the four
+slices' power through the top's grid (280 mW in all, against 26.8 mW of the
+top's own cells in the previous run, which read 1.12%). Its worst points lie
+on the slices, where their supply pins meet the top's grid; the grid over
+the slices and their supply pins are to be reworked.
+
+Own scripts on this top and the signed-off slice: SLVT (top 10.6%, all
+10.5%), channels (9.072 um and 8.640 um), the top's floorplan check, the
+flat scan shift of all chains and the 128x64 check passed; the IR sum failed
+(5.208% VDD, 5.469% VSS, at most 2%). Flat timing (extracted, both levels):
+
+::
+
+   FAIL func   setup SS     -14.3 ps  u_arbiter.rsp_data[107]$_DFF_P_/QN -> u_slice0/u_header_ctx.rsp_data_q[107]$_DFF_P_/D
+   PASS func   hold  SS      18.4 ps
+   FAIL shift  setup SS    -191.6 ps  core_rst_n -> rx0_tready
+   PASS shift  hold  SS      23.2 ps
+   PASS func   setup FF     245.1 ps
+   PASS func   hold  FF       8.5 ps
+   PASS shift  setup FF     256.8 ps
+   PASS shift  hold  FF      10.0 ps
+
+The functional miss: the return-bus launch register clocks about 35 ps
+after the slice's capture register, behind the launch clock gate, whose
+output reads 123.9 ps of slew into its 7.9 fF, and the slice's two hold
+buffers on that input (HB4xp67) take 297 ps. The shift miss: core_rst_n
+reaches the slices through BUFx2 repeaters in about 480 ps, and the slice's
+forcing of tready adds about 190 ps.
+
+runs/ipf_top_routed.png shows this top, and runs/ipf_slice_routed.png the
+signed-off slice (flow/common/save_image.tcl on each final database).
