@@ -5,7 +5,8 @@ Route ECO
 --------
 
 ``flow/common/route_eco.tcl`` runs after the route repair and before the
-final stage, at both levels. It reads the routed database with the
+final stage of the slice (it ran at both levels until the trial of
+section 5). It reads the routed database with the
 parasitics of the detailed route (one SPEF read for each of SS and FF) and
 runs ``repair_design`` 10% inside Liberty's slew and capacitance limits with
 every flop, latch and clock-gate master barred, so that only buffers are
@@ -61,3 +62,30 @@ were raised so that the ECO finds less to do (top_route.rst).
 The slice built with the upsizing and hold steps, and the top's ECO run
 whose new buffer on the return bus made setup far worse, are recorded in
 slice_closure.rst and top_route.rst (sections 9 and 10).
+
+5. Drivers first, new buffers read on placement estimates
+---------------------------------------------------------
+
+On the top, ``repair_design`` had put a BUFx2 on 110.8 fF of the return bus:
+the nets that it creates have no parasitics in the session (EST-0027), so it
+sized them on wire-load models. The stage now works in this order:
+
+* Each driver whose net reads a load over 288 ps on the extracted routes
+  takes the next stronger cell of its family and flavour, step by step. A
+  driver that even its strongest cell leaves over 288 ps keeps its cell and
+  is left to the buffering, since its net has too much wire.
+* ``repair_design`` buffers what remains.
+* Each buffer that it added is read again on placement estimates, which
+  count its net's wire, and takes stronger cells while a load reads over
+  288 ps. The extracted parasitics are then read back for the hold repair.
+
+A trial that read the changed nets on global-route parasitics instead was
+stopped: behind registers that may not be resized, even BUFx24 drivers read
+over 2 ns there, so those estimates were no guide.
+
+On the slice the stage upsized none, added the same 5 buffers, strengthened
+none, and wrote a database identical to the signed-off one (``cmp`` on the
+two files). On the top it upsized 48 drivers and added 9 buffers, but the
+incremental route of the upsized drivers' nets took them on detours, and
+the slew at the slices' inputs rose to 869.6 ps (top_route.rst, section
+11). The stage therefore runs on the slice only.

@@ -469,3 +469,32 @@ forcing of tready adds about 190 ps.
 
 runs/ipf_top_routed.png shows this top, and runs/ipf_slice_routed.png the
 signed-off slice (flow/common/save_image.tcl on each final database).
+
+11. Route ECO with the drivers upsized first
+--------------------------------------------
+
+The route ECO was changed after section 10 (runs/route_eco.rst, section 5):
+drivers are now upsized step by step on the extracted routes before
+``repair_design``, and each buffer that ``repair_design`` adds is read again
+on placement estimates. On the slice it wrote a database identical to the
+signed-off one. On the top's route-repair database, in a scratch run with
+the committed script, it upsized 48 drivers (mostly the return bus's INVx3
+to INVx4 and INVx5), added 9 buffers, strengthened none of them, and routed
+again 115 nets to 0 violations in 51 minutes.
+
+The final stage on it then read setup +11.8 ps at SS and hold +4.2 ps at FF,
+and the slew at the slices' inputs was far worse than before the ECO:
+
+::
+
+   rsp_data[389]  _07701_ INVx4_ASAP7_75t_R  u_slice2/tpl_rsp_data[389]  869.6 ps
+   rsp_data[412]  _07678_ INVx4_ASAP7_75t_R  place4986/A                 771.6 ps
+   rsp_data[394]  _07696_ INVx8_ASAP7_75t_R  place4946/A                 754.0 ps
+
+The upsized inverters moved in the legalization, so their nets were routed
+again, and the incremental global route took them on detours through the
+crowded north band: ``rsp_data[389]`` grew from 208.8 um (105.0 um of it on
+M6) to 476.9 um, most of it on M3 to M5. So the route ECO no longer runs at
+the top; the presented top keeps the routes of the full route, and the slew
+pins stay open with the cause above. Mending them needs the return bus's
+drivers sized in the global-route repair, before the detailed route.

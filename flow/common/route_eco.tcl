@@ -52,14 +52,7 @@ foreach net [$block getNets] {
 # were removed. Their outputs get buffers instead.
 set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# The repair can pass over a net whose driver reads inside the limit while a
-# load behind its wire reads over it: on the slice, an AO21x1 at 310.5 ps
-# drove a pin at 328.6 ps through 19 fF and kept its size. Each driver that
-# the repair left unchanged, and whose net still reads a load over the
-# margin on the extracted routes, takes the next stronger cell of its family
-# and flavour. Registers and clock gates keep their cells.
 proc drive_strength {name} {
     if {![regexp {^.+?x(p?)(\d+)(p(\d+))?f?_ASAP7_75t_[A-Z]+$} $name -> point whole - fraction]} {
         return {}
@@ -98,49 +91,106 @@ proc stronger_master {master} {
     }
     return $best
 }
-set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
-set upsized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
+proc resizable {inst} {
     set master [$inst getMaster]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$master getName]
-        || [$master isBlock] || [string match {SDF*} [$master getName]] || [string match {DFF*} [$master getName]]
-        || [string match {ICG*} [$master getName]] || [string match {DHL*} [$master getName]]
-        || [string match {DLL*} [$master getName]]} {
-        continue
+    if {[$master isBlock]} {
+        return 0
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    foreach pattern {SDF* DFF* ICG* DHL* DLL*} {
+        if {[string match $pattern [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
             continue
         }
-        set worst 0.0
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
-                continue
-            }
-            set path "[[$load getInst] getName]/[[$load getMTerm] getName]"
-            set pin [sta::find_pin $path]
-            if {$pin eq "NULL" || $pin eq ""} {
-                error "route_eco: no timing pin for $path"
-            }
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            set worst [expr {max($worst, $slew)}]
+        set path "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set pin [sta::find_pin $path]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "route_eco: no timing pin for $path"
         }
-        if {$worst > $slew_target} {
-            set stronger [stronger_master $master]
-            if {$stronger eq "NULL"} {
-                puts "route_eco: $name ([$master getName]) drives a load at [format %.1f $worst] ps and has no stronger cell"
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+# Each driver in the list whose net reads a load over the margin takes the
+# next stronger cell of its family and flavour, step by step until its loads
+# read inside it or it has no stronger cell. Its wires stay as they are, so
+# the parasitics at hand still hold. Returns the cells changed.
+set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
+proc strengthen {insts what} {
+    global slew_target
+    set changed {}
+    foreach inst $insts {
+        if {![resizable $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            puts "route_eco: $name [$master getName] -> [$stronger getName], a load at [format %.1f $worst] ps"
-            $inst swapMaster $stronger
-            incr upsized
-            break
+            set from [$inst getMaster]
+            while {[set worst [worst_load_slew $net]] > $slew_target} {
+                set stronger [stronger_master [$inst getMaster]]
+                if {$stronger eq "NULL"} {
+                    break
+                }
+                $inst swapMaster $stronger
+            }
+            # A net that even the strongest cell leaves over the margin has
+            # too much wire for its driver: it keeps its cell and gets buffers
+            if {$worst > $slew_target} {
+                puts "route_eco: [$inst getName] drives a load at [format %.1f $worst] ps $what with [[$inst getMaster] getName], so it keeps [$from getName]"
+                $inst swapMaster $from
+                continue
+            }
+            if {[$inst getMaster] ne $from} {
+                puts "route_eco: [$inst getName] [$from getName] -> [[$inst getMaster] getName], [format %.1f $worst] ps at its worst load $what"
+                lappend changed $inst
+                break
+            }
         }
     }
+    return $changed
 }
-puts "route_eco: $upsized drivers upsized"
+
+# Drivers first. On the top, the inverters behind the return bus's launch
+# registers (INVx3) drove slice pins at up to 479.6 ps; a stronger cell mends
+# such a net on its own wires, where a buffer would need new ones.
+set upsized [strengthen [$block getInsts] "on the extracted routes"]
+puts "route_eco: [llength $upsized] drivers upsized"
+
+# What a stronger driver cannot mend (registers, and drivers at their
+# strongest cell) gets buffers
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# The repair sizes the buffers that it adds without parasitics for their
+# nets (EST-0027, so wire-load models), because only the nets of the
+# extracted routes have them: on the top it put a BUFx2 on 110.8 fF of the
+# return bus, which read 2,476 ps at SS once extracted. Each new buffer is
+# therefore read again on placement estimates, which count its net's wire,
+# and takes stronger cells while a load reads over the margin. The extracted
+# parasitics are read back afterwards for the hold repair.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    }
+}
+estimate_parasitics -placement
+set strengthened [strengthen $added "on placement estimates"]
+puts "route_eco: [llength $added] cells added, [llength $strengthened] of them strengthened"
+foreach view $corners {
+    read_spef -corner $view $::env(IPF_SPEF)
+}
 
 # Hold on the extracted routes. The route repair slows cells by flavour only,
 # which cannot delay a path whose cells are at the slowest flavour already:
