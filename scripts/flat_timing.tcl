@@ -58,6 +58,10 @@ if {$top_spef ne ""} {
         } else {
             set net [get_nets -quiet -of_objects [get_pins $name]]
         }
+        # The tree's dummy loads drive no net, and unused inputs feed none
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
         if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend missing $name
         }
