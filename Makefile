@@ -200,15 +200,22 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV))))
 
-$(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),9_route_eco,flow/common/route_eco.tcl,$(BUILD)/$(level)/9_route_repair.odb,$(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/$(level)/9_detail_route.spef)))
+# The route ECO runs on the slice. On the top it upsized the return bus's
+# drivers, and the incremental route then took their nets on detours
+# (rsp_data[389] 477 um long against 209 um) that read up to 869.6 ps of
+# slew (runs/top_route.rst). The top's supply grid is reinforced on its
+# routed database instead (flow/ipf_top/grid_eco.tcl).
+$(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_slice/9_route_repair.odb,$(BUILD)/ipf_slice/9_detail_route.spef,$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_slice/9_detail_route.spef))
+$(eval $(call flow_stage,ipf_top,9_grid_eco,flow/ipf_top/grid_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,,$(ROUTE_ENV)))
+FINAL_INPUT_ipf_slice := 9_route_eco
+FINAL_INPUT_ipf_top   := 9_grid_eco
 
 # Parasitics of the routes, in a session of their own
 $(BUILD)/%/9_detail_route.spef: $(BUILD)/%/9_detail_route.odb flow/common/extract.tcl
 	$(call OPENROAD,$*,$<,$@,flow/common/extract.tcl) 2>&1 | tee $(BUILD)/$*/logs/9_extract.log
 	test -s $@
 $(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/9_route_eco.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
+  $(call flow_stage,$(level),final,flow/common/final.tcl,$(BUILD)/$(level)/$(FINAL_INPUT_$(level)).odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
 
 # GDS from the final DEF with the platform's layer map, the cells kept as
 # instances. The layer file names its LEFs relative to the DEF's folder, or
@@ -236,7 +243,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 # The top streams the routed slice into each of its four copies
 $(BUILD)/ipf_top/final.gds: $(BUILD)/ipf_slice/final.gds
 
-STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route 9_route_repair 9_route_eco final
+STAGE_NAMES += 7_clock_tree 8_global_route 9_detail_route 9_route_repair final
 
 pin-order:
 	scripts/gen_pin_order rtl/ipf_slice.v flow/ipf_slice/pin_order.txt
@@ -245,6 +252,9 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
+.PHONY: ipf_slice-9_route_eco ipf_top-9_grid_eco
+ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
+ipf_top-9_grid_eco: $(BUILD)/ipf_top/9_grid_eco.odb
 
 # Placed timing at the slow corner
 $(BUILD)/%/reports/5_global_place_timing.txt: $(BUILD)/%/5_global_place.odb flow/common/report_timing.tcl

@@ -512,11 +512,13 @@ step.
 ========
 
 The slice grid has M1 and M2 rails, M5 straps and M6 straps, with the supply
-pins on M6. The top adds M7 straps where they do not block the return bus,
-and an M8 and M9 mesh that carries power alone. The supplies enter through a
-flip-chip bump array on M9, assumed at a 35 um pitch a rail with 16 um pads,
-and sign-off feeds each rail at points on the M9 straps under each pad. The
-bump map is an assumption that chip integration must confirm.
+pins on M6. The top adds M7 straps at 10.8 um in its own area, where they
+leave the return bus its tracks, and M7 straps at 1.62 um over the slices,
+where it runs no signal. M8 and M9 straps of 2 um, one of each rail every
+6 um, carry power alone. The supplies enter through a flip-chip bump array
+on M9, assumed at a 35 um pitch a rail with 16 um pads, and sign-off feeds
+each rail at points on the M9 straps under each pad. The bump map is an
+assumption that chip integration must confirm.
 
 The static drop limit of 2% of the supply a rail is shared out as 0.5% inside
 a slice and 1.5% at the top, because the drops of the two levels add. The IR

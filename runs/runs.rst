@@ -195,6 +195,24 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 2,052
+   * - `Top route ECO <top_route.rst>`_, drivers upsized first (trial)
+     - ipf_top
+     - final stage
+     - +11.8
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - not read
+   * - `Top power grid <top_power_grid.rst>`_, grid reinforced on the routed top, by make
+     - ipf_top
+     - GDS (whole sign-off run)
+     - +25.8
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 2,052
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and
