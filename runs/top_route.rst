@@ -498,3 +498,35 @@ M6) to 476.9 um, most of it on M3 to M5. So the route ECO no longer runs at
 the top; the presented top keeps the routes of the full route, and the slew
 pins stay open with the cause above. Mending them needs the return bus's
 drivers sized in the global-route repair, before the detailed route.
+
+12. Launch clock gate in SLVT
+-----------------------------
+
+Flat timing of the top with the reinforced grid (scripts/flat_timing,
+extracted) read the same functional miss as before, on one endpoint only:
+
+::
+
+   FAIL func   setup SS     -13.9 ps  u_arbiter.rsp_data[107]$_DFF_P_/QN -> u_slice0/u_header_ctx.rsp_data_q[107]$_DFF_P_/D
+
+   1    7.9  123.9   92.0  318.4 ^ u_arbiter.u_launch_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                18.9    1.6  417.5 ^ u_arbiter.rsp_data[107]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                21.7    2.7 1324.4 ^ u_slice0/u_header_ctx.rsp_data_q[107]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The launch register is clocked at 417.5 ps, the slice register at
+381.4 ps (1324.4 ps less the period). In scratch flat sessions with the
+cells replaced in OpenSTA: every return-bus cell from the launch registers
+to the slice pins in SLVT (2,846 cells) gave +23.2 ps, but would take the
+top's SLVT share to about 30%; the launch clock gate alone in SLVT gave
++19.1 ps at SS, and hold at FF went from 8.7 to 10.1 ps, with the shift
+mode unchanged. ``flow/ipf_top/launch_eco.tcl`` makes that one swap on the
+routed top, after the grid ECO; the SLVT cell has the same layout, so the
+route stays. The top's own final stage then read:
+
+::
+
+   report_stage: 10_final SS setup 25.74973577992951 hold 23.585411495925786, FF setup 252.89717643395497 hold 3.8915676392538434
+
+Hold at FF fell from 6.3 to 3.9 ps on ``rx1_tuser[21]`` into ``u_slice1``,
+a port path whose budget follows the mean clock arrival, which the earlier
+launch branch lowered; core_clk skew at SS fell from 67.7 to 51.7 ps.
