@@ -208,12 +208,12 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 $(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_slice/9_route_repair.odb,$(BUILD)/ipf_slice/9_detail_route.spef,$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_slice/9_detail_route.spef))
 $(eval $(call flow_stage,ipf_top,9_grid_eco,flow/ipf_top/grid_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,,$(ROUTE_ENV)))
 
-# The top's return-bus launch clock gate takes its SLVT flavour, for the one
-# endpoint that flat timing of both levels reads short
-# (flow/ipf_top/launch_eco.tcl)
-$(eval $(call flow_stage,ipf_top,9_launch_eco,flow/ipf_top/launch_eco.tcl,$(BUILD)/ipf_top/9_grid_eco.odb,,$(ROUTE_ENV)))
+# On the top, the return bus's launch clock gate and the drivers of its slow
+# nets take their SLVT flavour, which leaves the route as it is
+# (flow/ipf_top/vt_eco.tcl)
+$(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_grid_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
 FINAL_INPUT_ipf_slice := 9_route_eco
-FINAL_INPUT_ipf_top   := 9_launch_eco
+FINAL_INPUT_ipf_top   := 9_vt_eco
 
 # Parasitics of the routes, in a session of their own
 $(BUILD)/%/9_detail_route.spef: $(BUILD)/%/9_detail_route.odb flow/common/extract.tcl
@@ -257,10 +257,10 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
-.PHONY: ipf_slice-9_route_eco ipf_top-9_grid_eco ipf_top-9_launch_eco
+.PHONY: ipf_slice-9_route_eco ipf_top-9_grid_eco ipf_top-9_vt_eco
 ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
 ipf_top-9_grid_eco: $(BUILD)/ipf_top/9_grid_eco.odb
-ipf_top-9_launch_eco: $(BUILD)/ipf_top/9_launch_eco.odb
+ipf_top-9_vt_eco: $(BUILD)/ipf_top/9_vt_eco.odb
 
 # Placed timing at the slow corner
 $(BUILD)/%/reports/5_global_place_timing.txt: $(BUILD)/%/5_global_place.odb flow/common/report_timing.tcl
