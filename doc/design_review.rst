@@ -74,7 +74,8 @@ are named by their ``+test`` argument.
      - Top IR drop reads about 5.3% with one feed point a bump at 50 um
      - Serious
      - Bumps at 35 um a rail, feed points under each 16 um pad, the
-       slice's drop measured first
+       slice's drop measured first; M7 straps at 1.62 um over the slices
+       and M8 and M9 straps of 2 um at 6 um
      - ``signoff`` ir at both levels
    * - DR-10
      - A slice outline sized from the synthesis area at 52% ends at 65 to

@@ -213,6 +213,15 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 2,052
+   * - `Top Vt ECO <top_route.rst>`_, launch clock gate and 57 drivers in SLVT, by make signoff
+     - ipf_top
+     - GDS (whole sign-off run)
+     - +25.8
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 2,052
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -25,11 +25,11 @@ ipf_top,core_area_um2,84480
 ipf_top,die_area_um2,85548.4
 ipf_top,excepted_endpoints,534
 ipf_top,exceptions,20
-ipf_top,hold_slack_ns,0.007266
+ipf_top,hold_slack_ns,0.005269
 ipf_top,max_delays_ns,32.829
 ipf_top,period_ns,0.943
-ipf_top,power_mw,279.852
-ipf_top,setup_slack_ns,0.023436
+ipf_top,power_mw,279.855
+ipf_top,setup_slack_ns,0.02575
 ipf_top,synth_cells,7351
 ipf_top,timed_endpoints,18144
 ipf_top,wire_length_um,409064

@@ -140,15 +140,25 @@ at (209.4, 149.8) on VDD), not over the slices.
 4. Fix
 ------
 
-``flow/ipf_top/grid_eco.tcl`` runs on the top's route-repair database, ahead
-of the route ECO, and builds the grid of g8: the core grid as before up to
-M7, M8 and M9 straps of 2 um at 6 um, and M7 straps of 0.544 um at 1.62 um
-over each slice, dropping onto its M6 pins and rising to M8. It first
-checks the route for signal wires on M7 over the slices and on M8 or M9,
-and stops if it finds one. The route ECO that follows runs the detailed
-router over the whole top, which repairs any spacing that a new via breaks.
-The grid stage itself (``flow/ipf_top/pdn.tcl``) is unchanged, so that the
-placed and routed databases stay those that were built on it.
+``flow/ipf_top/grid_eco.tcl`` runs on the top's route-repair database and
+builds the grid of g8: the core grid as before up to M7, M8 and M9 straps
+of 2 um at 6 um, and M7 straps of 0.544 um at 1.62 um over each slice,
+dropping onto its M6 pins and rising to M8. pdngen builds a whole grid, so
+the stage merges the new grid with the old one: the new M7 straps and
+their vias over the slices, cut to each slice's outline; elsewhere the old
+grid up to M7, less the old M7 straps' runs over the slices; new M7 to M8
+vias only where they lie wholly on kept M7; new M8 and M9. Built whole, the
+new grid had stretched two M7 straps into signal wires, one near the top
+edge and one in the south strip. On the merged grid, no new supply shape
+outside the slices comes within 50 nm of a signal wire on M1 to M7 (a
+scratch comparison with the routed DEF's signal segments, not kept).
+
+The stage first checks the route for signal wires on M7 over the slices
+and on M8 or M9, and stops if it finds one; no database with such a wire
+has been run through it, so that guard has not been seen to stop.
+Sign-off's routing check, which finds shorts on any net, passed on the
+result. The grid stage itself (``flow/ipf_top/pdn.tcl``) is unchanged, so
+that the placed and routed databases stay those that were built on it.
 
 5. Result
 ---------

@@ -499,8 +499,8 @@ the top; the presented top keeps the routes of the full route, and the slew
 pins stay open with the cause above. Mending them needs the return bus's
 drivers sized in the global-route repair, before the detailed route.
 
-12. Launch clock gate in SLVT
------------------------------
+12. SLVT swaps on the routed top
+--------------------------------
 
 Flat timing of the top with the reinforced grid (scripts/flat_timing,
 extracted) read the same functional miss as before, on one endpoint only:
@@ -519,9 +519,9 @@ cells replaced in OpenSTA: every return-bus cell from the launch registers
 to the slice pins in SLVT (2,846 cells) gave +23.2 ps, but would take the
 top's SLVT share to about 30%; the launch clock gate alone in SLVT gave
 +19.1 ps at SS, and hold at FF went from 8.7 to 10.1 ps, with the shift
-mode unchanged. ``flow/ipf_top/launch_eco.tcl`` makes that one swap on the
-routed top, after the grid ECO; the SLVT cell has the same layout, so the
-route stays. The top's own final stage then read:
+mode unchanged. ``flow/ipf_top/vt_eco.tcl`` makes that swap on the routed
+top, after the grid ECO; the SLVT cell has the same layout, so the route
+stays. The top's own final stage then read:
 
 ::
 
@@ -530,3 +530,59 @@ route stays. The top's own final stage then read:
 Hold at FF fell from 6.3 to 3.9 ps on ``rx1_tuser[21]`` into ``u_slice1``,
 a port path whose budget follows the mean clock arrival, which the earlier
 launch branch lowered; core_clk skew at SS fell from 67.7 to 51.7 ps.
+
+With the launch clock gate alone swapped, ``make signoff`` ran on the
+build with every stage up to date. The top's whole sign-off read SIGNOFF
+OPEN with 29 checks passed and only the slew pins open (68 at SS), setup
++25.8 ps at SS and hold +5.3 ps at FF. Flat timing:
+
+::
+
+   PASS func   setup SS      19.1 ps  u_arbiter.rsp_data[107]$_DFF_P_/QN -> u_slice0/u_header_ctx.rsp_data_q[107]$_DFF_P_/D
+   PASS func   hold  SS      23.6 ps
+   FAIL shift  setup SS    -192.8 ps  core_rst_n -> rx0_tready
+   PASS shift  hold  SS      23.6 ps
+   PASS func   setup FF     245.6 ps
+   PASS func   hold  FF      10.1 ps
+   PASS shift  setup FF     255.2 ps
+   PASS shift  hold  FF      10.1 ps
+
+The shift-mode miss is the reset's path to the ingress ready outputs
+through the top's BUFx2 repeaters and the slice's forcing of tready
+(section 10); it is unchanged.
+
+The same stage then gives the SLVT flavour to each driver whose net reads a
+load over the route ECO's 288 ps on the detailed route's parasitics, again
+without moving a cell. A trial at 300 ps on the final parasitics swapped 39
+drivers and left 5 nets over 320 ps (worst 394.2 ps, from 480.7 ps). In the
+build it swapped 57 drivers (47 return-bus INVx3, 3 launch registers, 2
+template-table registers, 5 buffers, among them the two BUFx16f on the
+template table's scan enable), and setup and hold were unchanged:
+
+::
+
+   report_stage: 10_final SS setup 25.74973577992951 hold 23.585411495925786, FF setup 252.89717643395497 hold 3.8915676392538434
+
+At SS, 4 nets still read over 320 ps at a load (the final stage's
+parasitics, OpenROAD):
+
+::
+
+   rsp_data[393]  _07697_ INVx3_ASAP7_75t_SL  u_slice2/tpl_rsp_data[393]  394.2 ps
+   rsp_data[367]  _07723_ INVx3_ASAP7_75t_SL  u_slice2/tpl_rsp_data[367]  385.5 ps
+   rsp_data[394]  _07696_ INVx3_ASAP7_75t_SL  place4946/A                 359.6 ps
+   rsp_data[284]  _07806_ INVx3_ASAP7_75t_SL  place4711/A                 330.1 ps
+
+These need a stronger cell or a buffer, so a route of their own.
+
+``make signoff`` on the build with both swaps, every stage up to date:
+the top's sign-off read SIGNOFF OPEN, 29 checks passed, setup +25.8 ps at
+SS, hold +5.3 ps, IR 1.25% and 0.99%, and the slew pins open:
+
+::
+
+   fail slew/func/SS: 8 pins over; worst u_slice2/tpl_rsp_data[393] 0.3942 ns (at most 0.32), place4944/A 0.3914 ns (at most 0.32)
+   fail slew/func/TT: 4 pins over; worst u_slice2/tpl_rsp_data[393] 0.3392 ns (at most 0.32)
+   fail slew/func/FF: 12 pins over; worst u_template_table.g_stage[34].stage_byte[2]$_DFF_P_/SE 0.328 ns (at most 0.32)
+
+Flat timing read the same figures as with the gate alone.

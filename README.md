@@ -19,14 +19,15 @@ without it.
 ## Status
 
 The slice is signed off: its whole `signoff` run reads SIGNOFF PASS
-(runs/slice_closure.rst). Its figures come from the slice built by `make
-slice-final` with the flow of commit dd3990b. The top is not signed off. Its
-figures come from the top built by `make top-final` with the same flow on
-the signed-off slice's abstract through detailed route and route repair,
-then finished by hand with the flow's final stage and GDS recipe, without
-the route ECO stage that `make` runs after the route repair: on this top
-the ECO made timing far worse (below), so `make top-final` does not yet
-reproduce the presented top (runs/top_route.rst).
+(runs/slice_closure.rst). The top is not signed off: 8 pins at SS and 12 at
+FF are over the slew limit, and flat timing misses in the shift mode.
+Both levels' figures come from the databases that `make top-final` builds
+with the flow of commit 0a4b5b1: the slice through its route ECO, and the
+top through route repair, the grid ECO that reinforces its power grid on
+the routed database (runs/top_power_grid.rst) and the Vt ECO that puts the
+return bus's launch clock gate and the drivers of its slowest nets in SLVT
+(runs/top_route.rst, section 12). `make signoff` ran end to end on that
+build, every stage being up to date.
 
 Closed:
 - The specification, the interface and the review table (DR-1 to DR-21).
@@ -40,66 +41,64 @@ Closed:
   routing, equivalence, gate simulation, crossings, power (63.2 mW) and the
   record (runs/signoff.csv). Its own target scripts pass on this build:
   utilization 51.3%, SLVT 10.5%, store read (+509.0 ps read data, +122.4 ps
-  address), floorplan and pin order, no 128x64 macro.
+  address), floorplan and pin order, no 128x64 macro. The route ECO now
+  upsizes drivers before it buffers and reads its new buffers on placement
+  estimates; it wrote a database identical to the signed-off one.
 - Top, on the signed-off slice: routed (0 router violations after eight
-  passes, 116 minutes), streamed with the four slices, and taken through a
-  whole `signoff` run, whose figures are recorded in runs/signoff.csv. It
-  passes setup (+23.4 ps at SS) and hold (+7.3 ps) in both modes, DRC, LVS,
-  routing, equivalence, gate simulation, crossings, clocks and levels (the
-  slice's GDS judged by its own passing run). The shift-mode hold miss of
-  the previous top is gone: chain 17's scan ports are now budgeted on
-  apb_clk, so the flow repaired its first flop. Own scripts on it pass: SLVT
-  (top 10.6%, all 10.5%), channels (9.07 um, 8.64 um), floorplan, the flat
-  scan shift of all 18 top chains and 4 slice chains through the routed
-  netlists, and no 128x64 macro in either routed netlist.
+  passes, 116 minutes), its power grid reinforced on the routed database
+  (M7 straps at 1.62 um over the slices, M8 and M9 straps of 2 um at 6 um),
+  its return-bus launch clock gate and 57 drivers of slow nets swapped to
+  SLVT, streamed with the four slices, and taken through a whole `signoff`
+  run (recorded in runs/signoff.csv): SIGNOFF OPEN, 29 checks passed. It
+  passes setup (+25.8 ps at SS) and hold (+5.3 ps) in both modes, static IR
+  drop (1.25% VDD, 0.99% VSS, down from 4.80% and 5.07%; with each slice's
+  load spread over its supply straps, scripts/check_top_ir reads 0.90% and
+  0.97%), power (279.9 mW), DRC, LVS, routing, grid, equivalence, gate
+  simulation, crossings, clocks and levels. Own scripts on it pass: the IR
+  sum (1.66% VDD, 1.39% VSS), SLVT (top 11.0%, all 10.6%), channels
+  (9.07 um, 8.64 um), floorplan, the flat scan shift of all 18 top chains
+  and 4 slice chains through the routed netlists, and no 128x64 macro in
+  either routed netlist. Flat timing of both levels passes in the
+  functional mode (+19.1 ps setup at SS, +10.1 ps hold at FF).
 
 Open (signoff/pending and own scripts):
-- Top IR drop: 4.80% VDD and 5.07% VSS against 1.5%. With the slice signed
-  off, sign-off now counts the four slices' power through the top's grid
-  (280 mW in all; the previous top's run counted 26.8 mW of its own cells
-  and read 1.12%). The worst drop lies at the slices' supply pins, so the
-  grid over the slices and the slices' supply pins need to be reworked, and
-  the top built again. The IR sum script fails with it (5.21% VDD, 5.47%
-  VSS, at most 2%).
-- Top electrical: the 320 ps transition limit now also holds at the slices'
-  input pins, which the slices' timing views leave unlimited. With it the
-  flow repaired the return bus and the reset at global route, and the
-  finished top reads 67 pins over at SS (worst 479.6 ps at a slice's
-  `tpl_rsp_data` input), 6 at TT and 16 at FF (329.9 ps).
-- The route ECO at the top: it found 58 slew violations on the extracted
-  routes, added 59 buffers and upsized 16 drivers, and its detailed route of
-  the top took 59 minutes to 0 violations. But `repair_design` sizes the new
-  nets with wire-load estimates (EST-0027), and it put a BUFx2 on 110.8 fF of
-  the return bus: the final top read setup -857.2 ps at SS (2,476 ps of slew
-  at a slice pin). The ECO needs parasitics for its new nets, or a check of
-  them, before it is trusted; until then the presented top leaves it out.
+- Top electrical: the 320 ps transition limit also holds at the slices'
+  input pins, which the slices' timing views leave unlimited. The finished
+  top reads 8 pins over at SS (worst 394.2 ps at a slice's `tpl_rsp_data`
+  input, driven by an INVx3 already in SLVT), 4 at TT and 12 at FF
+  (328.0 ps on template-table scan-enable pins); before the Vt ECO it read
+  68 at SS (480.7 ps). A stronger driver or a buffer moves cells and needs
+  new routes, and the route ECO's incremental route took such nets on
+  detours that read up to 869.6 ps (runs/top_route.rst, section 11), so it
+  does not run at the top. The drivers need sizing in the global-route
+  repair, ahead of a new detailed route of the top.
 - Flat timing across both levels (scripts/flat_timing, extracted): setup
-  misses by 14.3 ps at SS in the functional mode, from the top's return-bus
-  launch register into a slice register (the launch clock comes 36 ps after
-  the slices' behind its clock gate, whose output reads 123.9 ps of slew,
-  and the slice's own hold buffers on its `tpl_rsp_data` inputs add about
-  300 ps), and by 191.6 ps at SS in the shift mode, from core_rst_n through
-  a slice to rx0_tready (the reset reaches the slices through BUFx2 repeaters
-  in about 480 ps). Hold passes in both modes at SS and FF, and setup at FF.
-- The route ECO's detailed route on a DRT-1231 stop: the stage now removes
-  the named cell's wires and routes again; no stop happened in the builds
-  since, so that path has not run (runs/slice_closure.rst).
-- `make signoff` has not been run from a clean checkout in one go.
+  misses by 192.8 ps at SS in the shift mode, from core_rst_n through a
+  slice to rx0_tready (the reset reaches the slices through BUFx2 repeaters
+  in about 480 ps, and the slice's forcing of tready adds about 190 ps).
+  Every other mode and corner passes.
+- The route ECO's detailed route on a DRT-1231 stop: the stage removes the
+  named cell's wires and routes again; no stop happened in the builds since,
+  so that path has not run (runs/slice_closure.rst).
+- `make signoff` has not been run from a clean checkout in one go: the run
+  above rebuilt nothing, since every stage of the build was up to date. It
+  fails on the top's sign-off (electrical) and on flat timing (shift mode),
+  and passes the other own scripts.
 
 The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +3.8 ps, top +23.4 ps routed (sign-off); flat -14.3 ps (missed) | runs/signoff.csv, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +10.1 ps, top +7.3 ps routed, both modes (sign-off); flat +8.5 ps | runs/signoff.csv, scripts/flat_timing |
+| Clock `core_clk`, setup at SS | 943 ps | slice +3.8 ps, top +25.8 ps routed (sign-off); flat +19.1 ps functional, -192.8 ps shift (missed) | runs/signoff.csv, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +10.1 ps, top +5.3 ps routed, both modes (sign-off); flat +10.1 ps | runs/signoff.csv, scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run |
 | Slice cells | about 22,000 | 19,702 synthesized, 22,352 routed | runs/signoff.csv, scripts/check_slvt |
 | Top cells of its own | about 12,000 | 7,351 synthesized, 14,460 routed (slew and hold repair) | runs/signoff.csv, scripts/check_slvt |
 | Slice utilization | 52% on the routed slice | 51.3% (3,462 um2 with taps over 6,754 um2 of core less macros) | scripts/check_floorplan on the routed slice |
-| SLVT share of cells | at most 32% | slice 10.5%, top 10.6%, all 10.5% (routed) | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.41%, top 4.80% (missed), sum 5.21% (missed) | sign-off ir, scripts/check_ir_sum |
+| SLVT share of cells | at most 32% | slice 10.5%, top 11.0%, all 10.6% (routed) | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.41%, top 1.25% VDD and 0.99% VSS, sum 1.66% VDD and 1.39% VSS | sign-off ir, scripts/check_ir_sum |
 | Store read cycle at SS | closes | read data +509.0 ps, read address +122.4 ps (routed, extracted) | scripts/report_store_read |
 | No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels | scripts/check_no_128x64 |
 | Top channels | at most 10 um | 9.07 um between slices, 8.64 um to the north band (routed) | scripts/check_channels |
