@@ -53,119 +53,13 @@ foreach net [$block getNets] {
 set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 global_route -start_incremental
 
-proc drive_strength {name} {
-    if {![regexp {^.+?x(p?)(\d+)(p(\d+))?f?_ASAP7_75t_[A-Z]+$} $name -> point whole - fraction]} {
-        return {}
-    }
-    if {$point ne ""} {
-        return [expr "0.$whole"]
-    }
-    return [expr {$fraction eq "" ? $whole : "$whole.$fraction"}]
-}
-proc stronger_master {master} {
-    set name [$master getName]
-    set drive [drive_strength $name]
-    if {$drive eq "" || ![regexp {^(.+?)x(p?\d+(p\d+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> family - - - flavour]} {
-        return NULL
-    }
-    set best NULL
-    set best_drive {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set candidate_name [$candidate getName]
-            # The flow bars the half-strength cells (the platform's dont-use list)
-            if {![string match ${family}x*$flavour $candidate_name]
-                || [string match *x1p*_ASAP7* $candidate_name] || [string match *xp*_ASAP7* $candidate_name]} {
-                continue
-            }
-            if {![regexp "^[string map {. \\.} $family]x\\d+f?$flavour\$" $candidate_name]} {
-                continue
-            }
-            set candidate_drive [drive_strength $candidate_name]
-            if {$candidate_drive ne "" && $candidate_drive > $drive
-                && ($best_drive eq "" || $candidate_drive < $best_drive)} {
-                set best $candidate
-                set best_drive $candidate_drive
-            }
-        }
-    }
-    return $best
-}
-proc resizable {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        return 0
-    }
-    foreach pattern {SDF* DFF* ICG* DHL* DLL*} {
-        if {[string match $pattern [$master getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-proc worst_load_slew {net} {
-    set worst 0.0
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set path "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        set pin [sta::find_pin $path]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "route_eco: no timing pin for $path"
-        }
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        set worst [expr {max($worst, $slew)}]
-    }
-    return $worst
-}
-
-# Each driver in the list whose net reads a load over the margin takes the
-# next stronger cell of its family and flavour, step by step until its loads
-# read inside it or it has no stronger cell. Its wires stay as they are, so
-# the parasitics at hand still hold. Returns the cells changed.
+source $root/flow/common/resize_util.tcl
 set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
-proc strengthen {insts what} {
-    global slew_target
-    set changed {}
-    foreach inst $insts {
-        if {![resizable $inst]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set from [$inst getMaster]
-            while {[set worst [worst_load_slew $net]] > $slew_target} {
-                set stronger [stronger_master [$inst getMaster]]
-                if {$stronger eq "NULL"} {
-                    break
-                }
-                $inst swapMaster $stronger
-            }
-            # A net that even the strongest cell leaves over the margin has
-            # too much wire for its driver: it keeps its cell and gets buffers
-            if {$worst > $slew_target} {
-                puts "route_eco: [$inst getName] drives a load at [format %.1f $worst] ps $what with [[$inst getMaster] getName], so it keeps [$from getName]"
-                $inst swapMaster $from
-                continue
-            }
-            if {[$inst getMaster] ne $from} {
-                puts "route_eco: [$inst getName] [$from getName] -> [[$inst getMaster] getName], [format %.1f $worst] ps at its worst load $what"
-                lappend changed $inst
-                break
-            }
-        }
-    }
-    return $changed
-}
 
 # Drivers first. On the top, the inverters behind the return bus's launch
 # registers (INVx3) drove slice pins at up to 479.6 ps; a stronger cell mends
 # such a net on its own wires, where a buffer would need new ones.
-set upsized [strengthen [$block getInsts] "on the extracted routes"]
+set upsized [strengthen [$block getInsts] $slew_target "on the extracted routes"]
 puts "route_eco: [llength $upsized] drivers upsized"
 
 # What a stronger driver cannot mend (registers, and drivers at their
@@ -186,7 +80,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
-set strengthened [strengthen $added "on placement estimates"]
+set strengthened [strengthen $added $slew_target "on placement estimates"]
 puts "route_eco: [llength $added] cells added, [llength $strengthened] of them strengthened"
 foreach view $corners {
     read_spef -corner $view $::env(IPF_SPEF)
