@@ -219,10 +219,10 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 $(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_slice/9_route_repair.odb,$(BUILD)/ipf_slice/9_detail_route.spef flow/common/resize_util.tcl,$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_slice/9_detail_route.spef))
 $(eval $(call flow_stage,ipf_top,9_grid_eco,flow/ipf_top/grid_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,,$(ROUTE_ENV)))
 
-# On the top, the return bus's launch clock gate and the drivers of its slow
-# nets take their SLVT flavour, which leaves the route as it is
-# (flow/ipf_top/vt_eco.tcl)
-$(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_grid_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
+# On the top, the return bus's launch clock gate, the drivers of its slow
+# nets and the core reset's repeaters take their SLVT flavour, which leaves
+# the route as it is (flow/ipf_top/vt_eco.tcl)
+$(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_grid_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
 FINAL_INPUT_ipf_slice := 9_route_eco
 FINAL_INPUT_ipf_top   := 9_vt_eco
 

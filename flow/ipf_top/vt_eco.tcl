@@ -88,4 +88,37 @@ foreach net [$block getNets] {
 }
 puts "vt_eco: $swapped drivers in SLVT"
 
+# ----------------------------------------------------------------------------
+# Core reset in the shift mode
+# ----------------------------------------------------------------------------
+
+# In the shift mode core_rst_n reaches rx*_tready through each slice's
+# tready forcing, a path that only flat timing sees, because the slices'
+# timing views are written in the functional mode. It read 192.8 ps short
+# at SS with BUFx2 repeaters, which gr_sizing.tcl now replaces with strong
+# cells. On that sized global route, SLVT took another 63.8 ps off the way
+# from the pin to the westernmost slice. The reset's repeaters and the
+# tready port buffers take their SLVT flavour.
+source $root/flow/common/resize_util.tcl
+set reset_cells [port_repeaters core_rst_n]
+foreach bterm [$block getBTerms] {
+    if {![string match rx*_tready [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend reset_cells [$iterm getInst]
+        }
+    }
+}
+set swapped 0
+foreach inst $reset_cells {
+    set from [[$inst getMaster] getName]
+    if {[to_slvt $inst]} {
+        puts "vt_eco: [$inst getName] $from -> [[$inst getMaster] getName], on the core reset's way to tready"
+        incr swapped
+    }
+}
+puts "vt_eco: $swapped of [llength $reset_cells] reset repeaters and tready port buffers in SLVT"
+
 write_db $::env(IPF_OUTPUT)
