@@ -195,19 +195,8 @@ $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),7_clock_tree,flow/common/clock_tree.tcl,$(BUILD)/$(level)/6_detail_place.odb,$(TREE_TCL) $(VIEWS_$(level)),$(REPAIR_ENV))))
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(level)/7_clock_tree.odb,flow/common/stage_report.tcl $(VIEWS_$(level)),$(ROUTE_ENV))))
-
-# On the top, the drivers of nets left over the slew margin by the global
-# route's hold repair, and the core reset's repeaters, are strengthened on
-# the final global route (flow/ipf_top/gr_sizing.tcl); what they cannot mend
-# is buffered in a session of its own (flow/ipf_top/gr_eco.tcl), before the
-# detailed route
-$(eval $(call flow_stage,ipf_top,8_gr_sizing,flow/ipf_top/gr_sizing.tcl,$(BUILD)/ipf_top/8_global_route.odb,flow/common/stage_report.tcl flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV)))
-$(eval $(call flow_stage,ipf_top,8_gr_eco,flow/ipf_top/gr_eco.tcl,$(BUILD)/ipf_top/8_gr_sizing.odb,flow/common/stage_report.tcl flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV)))
-DR_INPUT_ipf_slice := 8_global_route
-DR_INPUT_ipf_top   := 8_gr_eco
-
 $(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(level)/$(DR_INPUT_$(level)).odb,$(VIEWS_$(level)),$(ROUTE_ENV))))
+  $(call flow_stage,$(level),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(level)/8_global_route.odb,$(VIEWS_$(level)),$(ROUTE_ENV))))
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/9_detail_route.odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV))))
 
@@ -268,9 +257,7 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
-.PHONY: ipf_slice-9_route_eco ipf_top-8_gr_sizing ipf_top-8_gr_eco ipf_top-9_grid_eco ipf_top-9_vt_eco
-ipf_top-8_gr_sizing: $(BUILD)/ipf_top/8_gr_sizing.odb
-ipf_top-8_gr_eco: $(BUILD)/ipf_top/8_gr_eco.odb
+.PHONY: ipf_slice-9_route_eco ipf_top-9_grid_eco ipf_top-9_vt_eco
 ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
 ipf_top-9_grid_eco: $(BUILD)/ipf_top/9_grid_eco.odb
 ipf_top-9_vt_eco: $(BUILD)/ipf_top/9_vt_eco.odb

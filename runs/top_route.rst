@@ -586,3 +586,89 @@ SS, hold +5.3 ps, IR 1.25% and 0.99%, and the slew pins open:
    fail slew/func/FF: 12 pins over; worst u_template_table.g_stage[34].stage_byte[2]$_DFF_P_/SE 0.328 ns (at most 0.32)
 
 Flat timing read the same figures as with the gate alone.
+
+13. Driver sizing after the global route's repair: trials
+---------------------------------------------------------
+
+The global-route stage repairs slew before its hold repair, and the hold
+buffers and the incremental route that follow leave nets over its target
+again. Read on the saved global route of the presented top (section 12,
+before its Vt ECO), the slices' return-bus pins reached 439.2 ps at SS,
+and the template table's scan-enable pins behind ``load_slew1689``
+(BUFx16f, 30 loads, 4.3 kohm of extracted wire to the farthest pin) read
+268 ps, against the repair target of 256 ps; extracted, the latter read
+328.0 ps at FF, where the strong driver's ramp is shortest. The reset's way
+from ``core_rst_n`` to the westernmost slice's pin read 424.7 ps on that
+route (BUFx2 repeaters at up to 182.2 ps of slew), which is most of the
+shift-mode miss in flat timing.
+
+Three ways of mending both at global route were tried. None is in the flow.
+
+**Stages on the saved guides** (commit e4580ac). Two stages after global
+route: the first gave each driver over 256 ps the next stronger cell of its
+family, step by step, on the saved guides, and the reset's repeaters cells
+strong enough for 60 ps; the second, in a session of its own, ran
+``repair_design`` for what that could not mend and repaired hold again to
+15 ps. After a cell is swapped on saved guides, ``repair_design`` stops
+with EST-0104 (inconsistent parasitics state) however often the parasitics
+are estimated again, and ``replace_cell`` did the same; hence the second
+session. Routing the placement afresh instead read -57.8 ps setup at SS and
+-56.4 ps hold, against +34.2 and +22.7 ps on the saved route. At global
+route the stages did what was asked:
+
+::
+
+   gr_sizing: 6 of 7 reset repeaters strengthened
+   gr_sizing: 52 drivers strengthened
+   [INFO RSZ-0038] Inserted 40 buffers in 22 nets.
+   gr_eco: hold 6.4 ps before its repair, 15.1 ps after
+   gr_eco: 1 nets over 256 ps, worst load 259.2 ps
+   report_stage: 8_gr_eco SS setup 35.79414556845371 hold 32.172625803231185, FF setup 237.8942052863096 hold 15.144219272517686
+
+and the reset's way to the westernmost slice fell to 334.6 ps. But the
+detailed route did not converge: 16,038 violations after its first pass
+and 3,245 after its seventh (85 minutes), where the unchanged top, routed
+from a clean checkout in the same hours, read 7,719 and then 90 after its
+fifth. The fifth pass's report put 3,247 of 3,293 violations in the
+channel above the slices (y 100 to 110 um, x 120 to 280 um), most on the
+return-bus nets. Their guides showed why: the incremental route on the
+saved guides had routed every touched return-bus net again on M2 to M5
+only, where the stage's own route had used M5 to M7 (``rsp_data[292]``:
+81 guides up to M7 before, 24 guides up to M5 after). The run was stopped.
+
+**A second repair in the global-route session, with own sizing last.** The
+same repairs sourced at the end of the global-route stage, where its
+incremental route serves, and the driver sizing after them (the resizer
+refuses to run after it). The sizing's incremental route took nets on
+detours:
+
+::
+
+   global_route_repair: hold 6.4 ps before its second repair, 15.1 ps after
+   global_route_repair: 27 drivers strengthened
+   global_route_repair: rsp_data\[208\] still reads 731.1 ps
+   global_route_repair: 6 nets over 256 ps, worst load 731.1 ps
+
+so this was not taken further.
+
+**The resizer alone, in rounds.** Slew repair and hold repair by the
+resizer, repeated in the global-route session until no net is over the
+target, with only the reset's repeaters sized by the project's step at the
+end. A first attempt that set a 60 ps transition limit on the reset's pins
+stopped: ``set_max_transition`` takes ports, clocks and the design, not
+pins (STA-0100). The result of the second attempt is in section 14.
+
+A constraint trial for the reset path was reverted as well. The shift
+mode's bound on the reset (``set_max_delay 10000 -ignore_clock_latency``)
+counts the reference register's 429 ps arrival at the path's start, inside
+the input delay, and no latency at its end. Without
+``-ignore_clock_latency``, OpenSTA still added no latency at the output's
+end and applied the 30 ps clock uncertainty as well: flat timing on the
+presented top read -222.8 ps in place of -192.8 ps. Both SDC files keep
+their bounds.
+
+The reset's repeaters and the four ``rx*_tready`` port buffers now take
+their SLVT flavour in the Vt ECO (flow/ipf_top/vt_eco.tcl), which moves no
+cell. On the presented top's route, flat timing read the shift-mode path
+at -113.5 ps at SS, from -192.8 ps; setup and hold in the final stage's
+report were unchanged (+25.7 ps at SS, +3.9 ps at FF).

@@ -2,10 +2,9 @@
 # resize_util.tcl : driver sizing on the parasitics at hand
 # ============================================================================
 #
-# Shared by the route ECO (on extracted routes) and the top's global-route
-# ECO (on global-route estimates). A driver takes the next stronger cell of
-# its family and flavour, so that its net keeps its wires and the parasitics
-# at hand still hold.
+# Shared by the route ECO (on extracted routes) and the top's Vt ECO. A
+# driver takes the next stronger cell of its family and flavour, so that its
+# net keeps its wires and the parasitics at hand still hold.
 
 proc drive_strength {name} {
     if {![regexp {^.+?x(p?)(\d+)(p(\d+))?f?_ASAP7_75t_[A-Z]+$} $name -> point whole - fraction]} {
@@ -146,24 +145,4 @@ proc port_repeaters {port_name} {
         set nets $next
     }
     return $found
-}
-
-# A session on a saved global route (the top's gr_sizing.tcl and gr_eco.tcl):
-# its layers and adjustments, the estimate from the saved guides, the
-# constraints read after the tree and the stage's report before it changes
-# anything. Registers and clock gates keep their cells, as in the route ECO.
-# Returns the repair target inside the 320 ps limit, as in the global-route
-# stage.
-proc start_on_global_route {stage} {
-    global signal_layers clock_layers route_adjustments slew_margin
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_propagated_clock [all_clocks]
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    estimate_parasitics -global_routing
-    read_constraints_after_tree
-    report_stage ${stage}_before "global route"
-    set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
-    return [expr {320.0 * (100 - $slew_margin) / 100.0}]
 }

@@ -95,10 +95,11 @@ puts "vt_eco: $swapped drivers in SLVT"
 # In the shift mode core_rst_n reaches rx*_tready through each slice's
 # tready forcing, a path that only flat timing sees, because the slices'
 # timing views are written in the functional mode. It read 192.8 ps short
-# at SS with BUFx2 repeaters, which gr_sizing.tcl now replaces with strong
-# cells. On that sized global route, SLVT took another 63.8 ps off the way
-# from the pin to the westernmost slice. The reset's repeaters and the
-# tready port buffers take their SLVT flavour.
+# at SS, 478 ps of it in the top's repeaters (mostly BUFx2). In a trial on
+# the global route, with the repeaters given stronger cells, their SLVT
+# flavour took a further 63.8 ps off the way from the pin to the
+# westernmost slice. The reset's repeaters and the tready port buffers take
+# their SLVT flavour.
 source $root/flow/common/resize_util.tcl
 set reset_cells [port_repeaters core_rst_n]
 foreach bterm [$block getBTerms] {
