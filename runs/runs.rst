@@ -222,6 +222,51 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 2,052
+   * - `Top route <top_route.rst>`_, drivers sized on the saved global route (trial, stopped)
+     - ipf_top
+     - detailed route, pass 7 of an unfinished route
+     - +35.8 (global route)
+     - 0.0
+     - +15.1 (global route)
+     - 0
+     - 3,245
+     - 2,063
+   * - `Top route <top_route.rst>`_, the resizer in rounds at global route (trial)
+     - ipf_top
+     - global route
+     - +32.9
+     - 0.0
+     - +15.0
+     - 0
+     - not run
+     - 2,112
+   * - `Top Vt ECO <top_route.rst>`_, reset repeaters and tready port buffers in SLVT, by make signoff
+     - ipf_top
+     - GDS (whole sign-off run)
+     - +25.8
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 2,052
+   * - `Clean clone <clean_build.rst>`_, make signoff of commit 33cc5f5
+     - ipf_slice
+     - GDS (whole sign-off run)
+     - +8.0
+     - 0.0
+     - +11.7
+     - 0
+     - 0
+     - 3,395
+   * - `Clean clone <clean_build.rst>`_, make signoff of commit 33cc5f5
+     - ipf_top
+     - GDS (final stage)
+     - +46.6
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 2,028
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

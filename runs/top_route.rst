@@ -667,8 +667,39 @@ end and applied the 30 ps clock uncertainty as well: flat timing on the
 presented top read -222.8 ps in place of -192.8 ps. Both SDC files keep
 their bounds.
 
+After the trials, the build's global-route and detailed-route databases of
+the top were put back from copies of the earlier build, whose inputs and
+scripts are the committed ones again, and make found them up to date.
+
 The reset's repeaters and the four ``rx*_tready`` port buffers now take
 their SLVT flavour in the Vt ECO (flow/ipf_top/vt_eco.tcl), which moves no
 cell. On the presented top's route, flat timing read the shift-mode path
 at -113.5 ps at SS, from -192.8 ps; setup and hold in the final stage's
 report were unchanged (+25.7 ps at SS, +3.9 ps at FF).
+
+14. The resizer alone, in rounds (trial)
+----------------------------------------
+
+The global-route stage with a second part sourced after its timing repair,
+in a scratch build: ``repair_design`` at the stage's 20% margin, the
+incremental route, hold repair to 15 ps where needed, and again, for three
+rounds; then the reset's repeaters sized by the project's step. Each round
+mended the nets it found, and its incremental route took others on
+detours:
+
+::
+
+   trial: round 1 starts with 71 nets over 256 ps, worst 439.2 ps
+   trial: round 1 after slew repair: 32 nets over, worst 731.9 ps, hold 6.4 ps
+   trial: round 2 after slew repair: 18 nets over, worst 667.9 ps, hold 10.9 ps
+   trial: round 3 after slew repair: 8 nets over, worst 715.8 ps, hold 14.2 ps
+   trial: after reset sizing: 8 nets over, worst 715.8 ps, hold 15.0 ps
+   report_stage: 8_global_route SS setup 32.87303775669029 hold 30.579511267679543, FF setup 235.69185586356053 hold 15.001888680192016
+
+The nets that come out worst are return-bus nets that a round did not
+touch but whose route it changed (``rsp_data[208]``, ``[234]``,
+``[414]``). Sections 13 and 14 agree: once the top is routed, any
+incremental route of return-bus nets through the north band detours, in
+this session or a later one. The return bus's drivers therefore need their
+size before the first global route, so that it routes them with
+everything else; that is the next step, judged at global route.

@@ -22,12 +22,17 @@ The slice is signed off: its whole `signoff` run reads SIGNOFF PASS
 (runs/slice_closure.rst). The top is not signed off: 8 pins at SS and 12 at
 FF are over the slew limit, and flat timing misses in the shift mode.
 Both levels' figures come from the databases that `make top-final` builds
-with the flow of commit 0a4b5b1: the slice through its route ECO, and the
-top through route repair, the grid ECO that reinforces its power grid on
-the routed database (runs/top_power_grid.rst) and the Vt ECO that puts the
-return bus's launch clock gate and the drivers of its slowest nets in SLVT
-(runs/top_route.rst, section 12). `make signoff` ran end to end on that
-build, every stage being up to date.
+with the flow of commit f28c44c in the project's build folder: the slice
+through its route ECO, and the top through route repair, the grid ECO that
+reinforces its power grid on the routed database (runs/top_power_grid.rst)
+and the Vt ECO that puts the return bus's launch clock gate, the drivers of
+its slowest nets and the core reset's repeaters in SLVT (runs/top_route.rst,
+sections 12 and 13). `make signoff` ran on that build; make rebuilt the
+slice's route ECO (an identical database), the top's Vt ECO and its final
+stage, and found the rest up to date. A `make signoff` of commit
+33cc5f5 from a clean clone in another folder rebuilt both levels to GDS in
+under three hours, and its slice is not the signed-off one
+(runs/clean_build.rst, and Open below).
 
 Closed:
 - The specification, the interface and the review table (DR-1 to DR-21).
@@ -41,55 +46,71 @@ Closed:
   routing, equivalence, gate simulation, crossings, power (63.2 mW) and the
   record (runs/signoff.csv). Its own target scripts pass on this build:
   utilization 51.3%, SLVT 10.5%, store read (+509.0 ps read data, +122.4 ps
-  address), floorplan and pin order, no 128x64 macro. The route ECO now
-  upsizes drivers before it buffers and reads its new buffers on placement
-  estimates; it wrote a database identical to the signed-off one.
+  address), floorplan and pin order, no 128x64 macro. The route ECO's
+  sizing procedures now sit in flow/common/resize_util.tcl; rerun by make,
+  the stage wrote a database identical to the signed-off one.
 - Top, on the signed-off slice: routed (0 router violations after eight
   passes, 116 minutes), its power grid reinforced on the routed database
   (M7 straps at 1.62 um over the slices, M8 and M9 straps of 2 um at 6 um),
-  its return-bus launch clock gate and 57 drivers of slow nets swapped to
-  SLVT, streamed with the four slices, and taken through a whole `signoff`
-  run (recorded in runs/signoff.csv): SIGNOFF OPEN, 29 checks passed. It
-  passes setup (+25.8 ps at SS) and hold (+5.3 ps) in both modes, static IR
-  drop (1.25% VDD, 0.99% VSS, down from 4.80% and 5.07%; with each slice's
-  load spread over its supply straps, scripts/check_top_ir reads 0.90% and
-  0.97%), power (279.9 mW), DRC, LVS, routing, grid, equivalence, gate
-  simulation, crossings, clocks and levels. Own scripts on it pass: the IR
-  sum (1.66% VDD, 1.39% VSS), SLVT (top 11.0%, all 10.6%), channels
-  (9.07 um, 8.64 um), floorplan, the flat scan shift of all 18 top chains
-  and 4 slice chains through the routed netlists, and no 128x64 macro in
-  either routed netlist. Flat timing of both levels passes in the
+  its return-bus launch clock gate, 57 drivers of slow nets, 7 reset
+  repeaters and the 4 `rx*_tready` port buffers swapped to SLVT, streamed
+  with the four slices, and taken through a whole `signoff` run (recorded
+  in runs/signoff.csv): SIGNOFF OPEN, 29 checks passed. It passes
+  setup (+25.8 ps at SS) and hold (+5.3 ps) in both modes, static IR
+  drop (1.25% VDD, 0.99% VSS; with each slice's load spread over its supply
+  straps, scripts/check_top_ir read 0.90% and 0.97% before the reset
+  repeaters' swap, and was not run again), power (279.9 mW), DRC, LVS,
+  routing, grid, equivalence, gate simulation, crossings, clocks and
+  levels. Own scripts on it pass: the IR sum (1.66% VDD, 1.39% VSS), SLVT (top 11.0%, all 10.6%),
+  channels (9.07 um, 8.64 um), floorplan, the flat scan shift of all 18 top
+  chains and 4 slice chains through the routed netlists, and no 128x64
+  macro in either routed netlist. Flat timing of both levels passes in the
   functional mode (+19.1 ps setup at SS, +10.1 ps hold at FF).
+- The grid ECO's check for signal wires where its straps go was seen to
+  stop on a routed top with a signal net added on M7 across a slice and on
+  M8 (tests/cases/signal_over_slice.tcl, tests/cases/README.rst).
 
 Open (signoff/pending and own scripts):
 - Top electrical: the 320 ps transition limit also holds at the slices'
   input pins, which the slices' timing views leave unlimited. The finished
   top reads 8 pins over at SS (worst 394.2 ps at a slice's `tpl_rsp_data`
   input, driven by an INVx3 already in SLVT), 4 at TT and 12 at FF
-  (328.0 ps on template-table scan-enable pins); before the Vt ECO it read
-  68 at SS (480.7 ps). A stronger driver or a buffer moves cells and needs
-  new routes, and the route ECO's incremental route took such nets on
-  detours that read up to 869.6 ps (runs/top_route.rst, section 11), so it
-  does not run at the top. The drivers need sizing in the global-route
-  repair, ahead of a new detailed route of the top.
+  (328.0 ps on template-table scan-enable pins behind a BUFx16f). The drivers need their size before the top's first
+  global route: three ways of mending them after it were tried and none
+  is in the flow (runs/top_route.rst, sections 13 and 14). Sized on the
+  saved global-route guides, the incremental route put the touched
+  return-bus nets on M2 to M5 only and the detailed route stood at 3,245
+  violations after 7 passes; in the global-route session, each incremental
+  route of the repairs took other return-bus nets on detours of up to
+  731.9 ps.
 - Flat timing across both levels (scripts/flat_timing, extracted): setup
-  misses by 192.8 ps at SS in the shift mode, from core_rst_n through a
-  slice to rx0_tready (the reset reaches the slices through BUFx2 repeaters
-  in about 480 ps, and the slice's forcing of tready adds about 190 ps).
-  Every other mode and corner passes.
+  misses by 113.5 ps at SS in the shift mode, from core_rst_n through a
+  slice to rx0_tready (192.8 ps before the reset's repeaters went to SLVT).
+  The path goes through the slices' tready forcing in test mode, which the
+  slices' timing views, written in the functional mode, do not carry, so
+  the top's sign-off does not time it; sized repeaters took a further
+  90 ps off at global route in the trials above. Every other mode and
+  corner passes.
+- The build depends on the checkout's folder: Yosys names one slice net
+  after the source file's full path, and that name decides the mirror
+  orientation of three cells in detailed placement. From a clean clone in
+  another folder, the slice came out different and failed its sign-off on
+  8 clock pins at 65.2 ps at TT (limit 60 ps) and one pin at 326.2 ps
+  (limit 320 ps): the slice flow's margins on both are thinner than the
+  difference between two equal placements (runs/clean_build.rst). Names
+  free of the path and wider margins are the next steps; both rebuild
+  both levels.
 - The route ECO's detailed route on a DRT-1231 stop: the stage removes the
   named cell's wires and routes again; no stop happened in the builds since,
   so that path has not run (runs/slice_closure.rst).
-- `make signoff` has not been run from a clean checkout in one go: the run
-  above rebuilt nothing, since every stage of the build was up to date. It
-  fails on the top's sign-off (electrical) and on flat timing (shift mode),
-  and passes the other own scripts.
+- `make signoff` fails on the top's sign-off (electrical) and on flat
+  timing (shift mode), and passes the other own scripts.
 
 The targets are listed below with their measured values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +3.8 ps, top +25.8 ps routed (sign-off); flat +19.1 ps functional, -192.8 ps shift (missed) | runs/signoff.csv, scripts/flat_timing |
+| Clock `core_clk`, setup at SS | 943 ps | slice +3.8 ps, top +25.8 ps routed (sign-off); flat +19.1 ps functional, -113.5 ps shift (missed) | runs/signoff.csv, scripts/flat_timing |
 | Hold at FF | 0 ps | slice +10.1 ps, top +5.3 ps routed, both modes (sign-off); flat +10.1 ps | runs/signoff.csv, scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run |
