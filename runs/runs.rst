@@ -240,6 +240,15 @@ The runs are listed below, one row each.
      - 0
      - not run
      - 2,112
+   * - `Top route <top_route.rst>`_, 45% slew margin in the tree stage's repair (trial)
+     - ipf_top
+     - global route
+     - +10.2
+     - 0.0
+     - -1.9
+     - 0
+     - not run
+     - 2,209
    * - `Top Vt ECO <top_route.rst>`_, reset repeaters and tready port buffers in SLVT, by make signoff
      - ipf_top
      - GDS (whole sign-off run)

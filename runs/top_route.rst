@@ -703,3 +703,49 @@ incremental route of return-bus nets through the north band detours, in
 this session or a later one. The return bus's drivers therefore need their
 size before the first global route, so that it routes them with
 everything else; that is the next step, judged at global route.
+
+15. A wider slew margin in the clock-tree stage's repair (trial)
+----------------------------------------------------------------
+
+Since each repair after the first global route detours return-bus nets,
+a scratch run gave the clock-tree stage's ``repair_design``, which works on
+placement estimates before any route, a 45% margin in place of 20%, and
+then ran the global-route stage unchanged. On placement estimates the
+return-bus nets had read 185.7 to 255.7 ps at their worst loads (439.2 ps
+on the global route for ``rsp_data[393]``), and 301 of them over 150 ps.
+The tree stage now buffered 569 nets (1,170 buffers) against 119; the
+global-route stage then found 107 slew violations against 221, but its
+hold repair took 2,086 buffers against 1,282. At the end of the stage, on
+its own global route (both read by the same script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Nets over 256 ps
+     - Over 320 ps
+     - Worst load
+     - Setup SS
+     - Hold FF
+     - Cell area
+   * - Presented top
+     - 66
+     - 13
+     - 439.2 ps (``rsp_data[393]``)
+     - +34.2 ps
+     - +13.6 ps
+     - 2,051.7 um2
+   * - 45% margin in the tree stage
+     - 31
+     - 12
+     - 452.5 ps (``rsp_data[379]``)
+     - +10.2 ps
+     - -1.9 ps
+     - 2,209.3 um2
+
+So the margin alone moves the misses rather than ending them. The
+return-bus nets that read worst are still those whose routes the repairs'
+incremental routes changed through the north band. The next trial is to
+keep those routes out of the crowded lower layers from the first global
+route on (a layer range or a routing rule for the return bus) and to judge
+it at global route.

@@ -75,14 +75,19 @@ Open (signoff/pending and own scripts):
   input pins, which the slices' timing views leave unlimited. The finished
   top reads 8 pins over at SS (worst 394.2 ps at a slice's `tpl_rsp_data`
   input, driven by an INVx3 already in SLVT), 4 at TT and 12 at FF
-  (328.0 ps on template-table scan-enable pins behind a BUFx16f). The drivers need their size before the top's first
-  global route: three ways of mending them after it were tried and none
-  is in the flow (runs/top_route.rst, sections 13 and 14). Sized on the
-  saved global-route guides, the incremental route put the touched
-  return-bus nets on M2 to M5 only and the detailed route stood at 3,245
-  violations after 7 passes; in the global-route session, each incremental
-  route of the repairs took other return-bus nets on detours of up to
-  731.9 ps.
+  (328.0 ps on template-table scan-enable pins behind a BUFx16f). The
+  worst nets are return-bus nets whose routes an incremental route changed
+  after the top's first global route. Four trials did not end the misses,
+  and none is in the flow (runs/top_route.rst, sections 13 to 15): drivers
+  sized on the saved global-route guides (the touched nets went to M2 to
+  M5 only, and the detailed route stood at 3,245 violations after 7
+  passes); a second repair in the global-route session with own sizing
+  last, and the resizer alone in rounds (each incremental route took other
+  return-bus nets on detours of up to 731.9 ps); and a 45% slew margin in
+  the clock-tree stage's repair, before any route (12 nets over 320 ps on
+  the global route against 13, and hold at FF from +13.6 to -1.9 ps). The
+  next trial keeps the return bus's routes on the upper layers from the
+  first global route on.
 - Flat timing across both levels (scripts/flat_timing, extracted): setup
   misses by 113.5 ps at SS in the shift mode, from core_rst_n through a
   slice to rx0_tready (192.8 ps before the reset's repeaters went to SLVT).
