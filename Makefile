@@ -233,7 +233,7 @@ ROUTED_ipf_slice := 9_detail_route
 ROUTED_ipf_top   := 9_route_fix
 
 $(foreach level,ipf_slice ipf_top,$(eval \
-  $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/$(ROUTED_$(level)).odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV))))
+  $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/$(ROUTED_$(level)).odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/$(level)/9_detail_route.spef)))
 
 # The route ECO runs on the slice. On the top it upsized the return bus's
 # drivers, and the incremental route then took their nets on detours

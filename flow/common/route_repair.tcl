@@ -12,9 +12,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 # The parasitics come from a session of their own, because extraction drops
-# the router's patches from the wires that are written back here
+# the router's patches from the wires that are written back here. make names
+# the file in IPF_SPEF, since on the top the routed database (the route fix's)
+# and its extraction (of the detailed route's netlist) differ in name.
 foreach view $corners {
-    read_spef -corner $view [file rootname $::env(IPF_INPUT)].spef
+    read_spef -corner $view $::env(IPF_SPEF)
 }
 read_constraints_after_tree
 report_stage 9_detail_route "extracted, rcx_patterns.rules"
