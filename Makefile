@@ -245,8 +245,18 @@ $(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD
 # nets and the core reset's repeaters take their SLVT flavour, which leaves
 # the route as it is (flow/ipf_top/vt_eco.tcl)
 $(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
+
+# Hold on the top's extracted routes, after the Vt ECO. Its faster launch
+# clock gate moves the top's mean clock arrival, to which the port budgets
+# are set (5.5 ps earlier at SS, 2.1 ps at FF), and with it the register that
+# the budgets reference: 227.8 ps at FF before, 222.2 ps after. On the
+# chained top the slices' tx_tready and rx inputs then read down to -14.4 ps
+# at FF (-8.8 ps after the route repair), and their input buffers are at the
+# slowest flavour already. The route ECO adds delay cells on them and routes
+# their nets again; its electrical repair stays off here (see above).
+$(eval $(call flow_stage,ipf_top,9_hold_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_top/9_vt_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef IPF_ECO_REPAIR=hold))
 FINAL_INPUT_ipf_slice := 9_route_eco
-FINAL_INPUT_ipf_top   := 9_vt_eco
+FINAL_INPUT_ipf_top   := 9_hold_eco
 
 # Parasitics of the routes, in a session of their own. The SPEF carries a
 # date, so extraction is stamped by content like the stages, or a new checkout
@@ -300,9 +310,10 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
-.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco
+.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco ipf_top-9_hold_eco
 ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
 ipf_top-9_vt_eco: $(BUILD)/ipf_top/9_vt_eco.odb
+ipf_top-9_hold_eco: $(BUILD)/ipf_top/9_hold_eco.odb
 
 # Placed timing at the slow corner
 $(BUILD)/%/reports/5_global_place_timing.txt: $(BUILD)/%/5_global_place.odb flow/common/report_timing.tcl

@@ -8,12 +8,17 @@
 # stage reads the routed level with the parasitics of its detailed route,
 # repairs slew and capacitance there, legalizes only the new and resized
 # cells, and routes again only the nets whose pins changed. A level with
-# nothing to repair passes through unchanged.
+# nothing to repair passes through unchanged. On the top, whose long nets
+# the repeater chains of placement already carry, it runs for hold alone
+# (IPF_ECO_REPAIR=hold).
 
 source $::env(IPF_ROOT)/flow/common/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+# Reports are named after the stage: 9_route_eco on the slice, 9_hold_eco on
+# the top
+set eco_stage [file rootname [file tail $::env(IPF_OUTPUT)]]
 
 # Margin of the repair inside Liberty's slew and capacitance limits, in
 # percent. It is smaller than the 20% of the earlier stages, because the
@@ -56,94 +61,107 @@ global_route -start_incremental
 source $root/flow/common/resize_util.tcl
 set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
 
-# Drivers first. On the top, the inverters behind the return bus's launch
-# registers (INVx3) drove slice pins at up to 479.6 ps; a stronger cell mends
-# such a net on its own wires, where a buffer would need new ones.
-set upsized [strengthen [$block getInsts] $slew_target "on the extracted routes"]
-puts "route_eco: [llength $upsized] drivers upsized"
+# The parts of the repair that this level runs: electrical (slew and
+# capacitance) and hold on the slice, hold alone on the top (IPF_ECO_REPAIR)
+set eco_parts {electrical hold}
+if {[info exists ::env(IPF_ECO_REPAIR)]} {
+    set eco_parts $::env(IPF_ECO_REPAIR)
+}
+foreach part $eco_parts {
+    if {$part ni {electrical hold}} {
+        error "route_eco: unknown repair '$part' in IPF_ECO_REPAIR"
+    }
+}
+if {"electrical" in $eco_parts} {
+    # Drivers first. On the top, the inverters behind the return bus's launch
+    # registers (INVx3) drove slice pins at up to 479.6 ps; a stronger cell mends
+    # such a net on its own wires, where a buffer would need new ones.
+    set upsized [strengthen [$block getInsts] $slew_target "on the extracted routes"]
+    puts "route_eco: [llength $upsized] drivers upsized"
 
-# What a stronger driver cannot mend (registers, and drivers at their
-# strongest cell) gets buffers
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    # What a stronger driver cannot mend (registers, and drivers at their
+    # strongest cell) gets buffers
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# The repair can leave nets over the margin that it reads on estimates. On
-# one slice a flop drove two loads 52 um away over 82 um of M3, which read
-# 324.3 ps on the extracted routes after the repair (326.2 ps at sign-off),
-# and on another a BUFx16f drove 29 scan-enable pins over 135 um at 324.1 ps.
-# Each net still over the margin with the pins that it had before the repair
-# is mended here. A register or macro output, which keeps its cell, gets a
-# buffer beside its driver for all its loads. Any other driver is at its
-# strongest cell already, so the half of its loads farthest from it moves to
-# a buffer at that half's centroid. The sizing below then strengthens the new
-# buffers on their new nets.
-set eco_buffer BUFx4_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-set mended 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
-        continue
-    }
-    set pins {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        set path "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lappend pins $path
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $path $x $y]
-        }
-    }
-    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]
-        || [llength $loads] == 0 || [set worst [worst_load_slew $net]] <= $slew_target} {
-        continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {![resizable [$driver getInst]]} {
-        set moved [lmap load $loads {lindex $load 0}]
-        set x $driver_x
-        set y $driver_y
-        set how "buffered beside its driver"
-    } else {
-        if {[llength $loads] < 2} {
-            puts "route_eco: [$net getName] reads [format %.1f $worst] ps with one load and its strongest driver"
+    # The repair can leave nets over the margin that it reads on estimates. On
+    # one slice a flop drove two loads 52 um away over 82 um of M3, which read
+    # 324.3 ps on the extracted routes after the repair (326.2 ps at sign-off),
+    # and on another a BUFx16f drove 29 scan-enable pins over 135 um at 324.1 ps.
+    # Each net still over the margin with the pins that it had before the repair
+    # is mended here. A register or macro output, which keeps its cell, gets a
+    # buffer beside its driver for all its loads. Any other driver is at its
+    # strongest cell already, so the half of its loads farthest from it moves to
+    # a buffer at that half's centroid. The sizing below then strengthens the new
+    # buffers on their new nets.
+    set eco_buffer BUFx4_ASAP7_75t_L
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
             continue
         }
-        set ranked [lsort -real -decreasing -index 0 [lmap load $loads {
-            list [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}] {*}$load
-        }]]
-        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
-        set moved [lmap load $far {lindex $load 1}]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
-        set how "its [llength $far] farthest loads buffered"
+        set pins {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set path "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend pins $path
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $path $x $y]
+            }
+        }
+        if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]
+            || [llength $loads] == 0 || [set worst [worst_load_slew $net]] <= $slew_target} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {![resizable [$driver getInst]]} {
+            set moved [lmap load $loads {lindex $load 0}]
+            set x $driver_x
+            set y $driver_y
+            set how "buffered beside its driver"
+        } else {
+            if {[llength $loads] < 2} {
+                puts "route_eco: [$net getName] reads [format %.1f $worst] ps with one load and its strongest driver"
+                continue
+            }
+            set ranked [lsort -real -decreasing -index 0 [lmap load $loads {
+                list [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}] {*}$load
+            }]]
+            set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+            set moved [lmap load $far {lindex $load 1}]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
+            set how "its [llength $far] farthest loads buffered"
+        }
+        insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $moved] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name eco_buffer -net_name eco_net
+        puts "route_eco: [$net getName] from [[$driver getInst] getName] read [format %.1f $worst] ps, $how"
+        incr mended
     }
-    insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $moved] \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name eco_buffer -net_name eco_net
-    puts "route_eco: [$net getName] from [[$driver getInst] getName] read [format %.1f $worst] ps, $how"
-    incr mended
-}
-puts "route_eco: $mended nets mended after the repair"
+    puts "route_eco: $mended nets mended after the repair"
 
-# The repair sizes the buffers that it adds without parasitics for their
-# nets (EST-0027, so wire-load models), because only the nets of the
-# extracted routes have them: on the top it put a BUFx2 on 110.8 fF of the
-# return bus, which read 2,476 ps at SS once extracted. Each new buffer is
-# therefore read again on placement estimates, which count its net's wire,
-# and takes stronger cells while a load reads over the margin. The extracted
-# parasitics are read back afterwards for the hold repair.
-set added {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
+    # The repair sizes the buffers that it adds without parasitics for their
+    # nets (EST-0027, so wire-load models), because only the nets of the
+    # extracted routes have them: on the top it put a BUFx2 on 110.8 fF of the
+    # return bus, which read 2,476 ps at SS once extracted. Each new buffer is
+    # therefore read again on placement estimates, which count its net's wire,
+    # and takes stronger cells while a load reads over the margin. The extracted
+    # parasitics are read back afterwards for the hold repair.
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        }
     }
-}
-estimate_parasitics -placement
-set strengthened [strengthen $added $slew_target "on placement estimates"]
-puts "route_eco: [llength $added] cells added, [llength $strengthened] of them strengthened"
-foreach view $corners {
-    read_spef -corner $view $::env(IPF_SPEF)
+    estimate_parasitics -placement
+    set strengthened [strengthen $added $slew_target "on placement estimates"]
+    puts "route_eco: [llength $added] cells added, [llength $strengthened] of them strengthened"
+    foreach view $corners {
+        read_spef -corner $view $::env(IPF_SPEF)
+    }
 }
 
 # Hold on the extracted routes. The route repair slows cells by flavour only,
@@ -153,7 +171,7 @@ foreach view $corners {
 # resizer keeps setup as it is.
 set eco_hold_margin 3.0
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_before < $eco_hold_margin} {
+if {"hold" in $eco_parts && $hold_before < $eco_hold_margin} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_cells
@@ -235,7 +253,7 @@ proc destroy_wires {nets} {
 set rerouted [dict size $dirty]
 destroy_wires [dict values $dirty]
 puts "route_eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/9_route_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -252,16 +270,16 @@ global_connect
 # on its global-route guides.
 set eco_route_rounds 4
 proc eco_detailed_route {} {
-    global reports
+    global reports eco_stage
     pin_access
     detailed_route \
-        -output_drc            $reports/9_route_eco_drc.rpt \
+        -output_drc            $reports/${eco_stage}_drc.rpt \
         -drc_report_iter_step  5 \
         -verbose               1
 }
 proc eco_route {round} {
-    global reports
-    set log $reports/9_route_eco_route_$round.log
+    global reports eco_stage
+    set log $reports/${eco_stage}_route_$round.log
     file delete $log
     # tee takes one command and copies the router's messages into the log
     set failed [catch {tee -file $log eco_detailed_route} message]
@@ -304,7 +322,7 @@ if {$rerouted > 0} {
             puts "route_eco: [destroy_wires [$block getNets]] nets to route again"
             incr round
             if {[llength [eco_route $round]] > 0} {
-                error "route_eco: the route of every signal net stopped, see $reports/9_route_eco_route_$round.log"
+                error "route_eco: the route of every signal net stopped, see $reports/${eco_stage}_route_$round.log"
             }
             break
         }
@@ -328,7 +346,7 @@ if {![design_is_routed -verbose]} {
 }
 if {$markers > 0} {
     write_db $::env(IPF_OUTPUT).failed
-    error "route_eco: $markers router violations, see $reports/9_route_eco_drc.rpt"
+    error "route_eco: $markers router violations, see $reports/${eco_stage}_drc.rpt"
 }
 check_placement -verbose
 write_db $::env(IPF_OUTPUT)
