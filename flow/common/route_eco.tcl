@@ -176,6 +176,58 @@ if {"hold" in $eco_parts && $hold_before < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_cells
 }
+
+# The resizer tries the hold cells alone. On the top's tx_tready inputs the
+# least that it could add, an HB4xp67 (40 ps at FF, about 115 ps at SS),
+# would break setup, so it left them at -14.4 ps. Each endpoint still under
+# the margin gets a BUFx2 on its pin instead, placed at its net's driver
+# (28.5 ps at SS and 12 ps at FF on tx_tready, read in a trial session), one
+# a round while its setup has room for it.
+set eco_hold_buffer     BUFx2_ASAP7_75t_R
+set eco_hold_rounds     3
+set eco_hold_setup_room 40.0
+set hold_buffers 0
+if {"hold" in $eco_parts} {
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            lappend endpoints [get_property $path endpoint]
+        }
+        set inserted 0
+        foreach pin $endpoints {
+            set name [get_full_name $pin]
+            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+                puts "route_eco: hold endpoint $name is no cell pin, left as it is"
+                continue
+            }
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$setup < $eco_hold_setup_room} {
+                puts [format "route_eco: hold endpoint %s has %.1f ps of setup, too little for a buffer" \
+                    $name $setup]
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                set driver $iterm
+            }
+            lassign [$driver getAvgXY] found x y
+            insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name hold_eco -net_name hold_eco_net
+            puts [format "route_eco: round %d, %s had %.1f ps of hold, %.1f ps after a buffer" \
+                $round $name $hold [get_property $pin slack_min]]
+            incr inserted
+        }
+        incr hold_buffers $inserted
+        if {$inserted == 0} {
+            break
+        }
+    }
+}
+puts "route_eco: $hold_buffers buffers for hold beyond the resizer's"
 puts [format "route_eco: hold %.1f ps before, %.1f ps after its repair" $hold_before \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
