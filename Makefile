@@ -235,28 +235,27 @@ ROUTED_ipf_top   := 9_route_fix
 $(foreach level,ipf_slice ipf_top,$(eval \
   $(call flow_stage,$(level),9_route_repair,flow/common/route_repair.tcl,$(BUILD)/$(level)/$(ROUTED_$(level)).odb,flow/common/stage_report.tcl $(BUILD)/$(level)/9_detail_route.spef $(VIEWS_$(level)),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/$(level)/9_detail_route.spef)))
 
-# The route ECO runs on the slice. On the top it upsized the return bus's
-# drivers, and the incremental route then took their nets on detours
-# (rsp_data[389] 477 um long against 209 um) that read up to 869.6 ps of
-# slew (runs/top_route.rst).
+# Electrical and hold repair on the extracted routes, routed again. On the
+# top built from repair trees it upsized the return bus's drivers, and the
+# incremental route then took their nets on detours (rsp_data[389] 477 um
+# long against 209 um) that read up to 869.6 ps of slew (runs/top_route.rst).
+# On the chained top the return bus reads no pin over the ECO's margin, and
+# the route ECO runs after the Vt ECO there, whose faster launch clock gate
+# moves the top's mean clock arrival, to which the port budgets are set, and
+# with it the register that the budgets reference (227.8 ps at FF before,
+# 222.2 ps after). It then mends the scan-enable branch and the two
+# placement buffers that still read up to 418.7 ps of slew, and the slices'
+# tx_tready and rx inputs, whose hold reads down to -14.4 ps at FF with their
+# input buffers at the slowest flavour already.
 $(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_slice/9_route_repair.odb,$(BUILD)/ipf_slice/9_detail_route.spef flow/common/resize_util.tcl,$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_slice/9_detail_route.spef))
 
 # On the top, the return bus's launch clock gate, the drivers of its slow
 # nets and the core reset's repeaters take their SLVT flavour, which leaves
 # the route as it is (flow/ipf_top/vt_eco.tcl)
 $(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
-
-# Hold on the top's extracted routes, after the Vt ECO. Its faster launch
-# clock gate moves the top's mean clock arrival, to which the port budgets
-# are set (5.5 ps earlier at SS, 2.1 ps at FF), and with it the register that
-# the budgets reference: 227.8 ps at FF before, 222.2 ps after. On the
-# chained top the slices' tx_tready and rx inputs then read down to -14.4 ps
-# at FF (-8.8 ps after the route repair), and their input buffers are at the
-# slowest flavour already. The route ECO adds delay cells on them and routes
-# their nets again; its electrical repair stays off here (see above).
-$(eval $(call flow_stage,ipf_top,9_hold_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_top/9_vt_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef IPF_ECO_REPAIR=hold))
+$(eval $(call flow_stage,ipf_top,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_top/9_vt_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
 FINAL_INPUT_ipf_slice := 9_route_eco
-FINAL_INPUT_ipf_top   := 9_hold_eco
+FINAL_INPUT_ipf_top   := 9_route_eco
 
 # Parasitics of the routes, in a session of their own. The SPEF carries a
 # date, so extraction is stamped by content like the stages, or a new checkout
@@ -310,10 +309,10 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
-.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco ipf_top-9_hold_eco
+.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco ipf_top-9_route_eco
 ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
 ipf_top-9_vt_eco: $(BUILD)/ipf_top/9_vt_eco.odb
-ipf_top-9_hold_eco: $(BUILD)/ipf_top/9_hold_eco.odb
+ipf_top-9_route_eco: $(BUILD)/ipf_top/9_route_eco.odb
 
 # Placed timing at the slow corner
 $(BUILD)/%/reports/5_global_place_timing.txt: $(BUILD)/%/5_global_place.odb flow/common/report_timing.tcl

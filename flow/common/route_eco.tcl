@@ -8,9 +8,8 @@
 # stage reads the routed level with the parasitics of its detailed route,
 # repairs slew and capacitance there, legalizes only the new and resized
 # cells, and routes again only the nets whose pins changed. A level with
-# nothing to repair passes through unchanged. On the top, whose long nets
-# the repeater chains of placement already carry, it runs for hold alone
-# (IPF_ECO_REPAIR=hold).
+# nothing to repair passes through unchanged. Both parts of the repair,
+# electrical and hold, run unless IPF_ECO_REPAIR names one of them.
 
 source $::env(IPF_ROOT)/flow/common/setup.tcl
 
@@ -61,8 +60,7 @@ global_route -start_incremental
 source $root/flow/common/resize_util.tcl
 set slew_target [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
 
-# The parts of the repair that this level runs: electrical (slew and
-# capacitance) and hold on the slice, hold alone on the top (IPF_ECO_REPAIR)
+# Parts of the repair
 set eco_parts {electrical hold}
 if {[info exists ::env(IPF_ECO_REPAIR)]} {
     set eco_parts $::env(IPF_ECO_REPAIR)
