@@ -240,20 +240,24 @@ $(foreach level,ipf_slice ipf_top,$(eval \
 # incremental route then took their nets on detours (rsp_data[389] 477 um
 # long against 209 um) that read up to 869.6 ps of slew (runs/top_route.rst).
 # On the chained top the return bus reads no pin over the ECO's margin, and
-# the route ECO runs after the Vt ECO there, whose faster launch clock gate
-# moves the top's mean clock arrival, to which the port budgets are set, and
-# with it the register that the budgets reference (227.8 ps at FF before,
-# 222.2 ps after). It then mends the scan-enable branch and the two
-# placement buffers that still read up to 418.7 ps of slew, and the slices'
-# tx_tready and rx inputs, whose hold reads down to -14.4 ps at FF with their
-# input buffers at the slowest flavour already.
+# the route ECO runs after the Vt ECO and the slew split there. The Vt ECO's
+# faster launch clock gate moves the top's mean clock arrival, to which the
+# port budgets are set, and with it the register that the budgets reference
+# (227.8 ps at FF before, 222.2 ps after). The route ECO then mends the
+# slices' tx_tready and rx inputs, whose hold reads down to -14.4 ps at FF
+# with their input buffers at the slowest flavour already.
 $(eval $(call flow_stage,ipf_slice,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_slice/9_route_repair.odb,$(BUILD)/ipf_slice/9_detail_route.spef flow/common/resize_util.tcl,$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_slice/9_detail_route.spef))
 
 # On the top, the return bus's launch clock gate, the drivers of its slow
 # nets and the core reset's repeaters take their SLVT flavour, which leaves
 # the route as it is (flow/ipf_top/vt_eco.tcl)
 $(eval $(call flow_stage,ipf_top,9_vt_eco,flow/ipf_top/vt_eco.tcl,$(BUILD)/ipf_top/9_route_repair.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
-$(eval $(call flow_stage,ipf_top,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_top/9_vt_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
+
+# The loads that the strongest driver of their net still leaves over the
+# route ECO's margin go onto a buffer of their own, which the route ECO then
+# routes (flow/ipf_top/slew_split.tcl)
+$(eval $(call flow_stage,ipf_top,9_slew_split,flow/ipf_top/slew_split.tcl,$(BUILD)/ipf_top/9_vt_eco.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
+$(eval $(call flow_stage,ipf_top,9_route_eco,flow/common/route_eco.tcl,$(BUILD)/ipf_top/9_slew_split.odb,$(BUILD)/ipf_top/9_detail_route.spef flow/common/resize_util.tcl $(VIEWS_ipf_top),$(ROUTE_ENV) IPF_SPEF=$(BUILD)/ipf_top/9_detail_route.spef))
 FINAL_INPUT_ipf_slice := 9_route_eco
 FINAL_INPUT_ipf_top   := 9_route_eco
 
@@ -309,9 +313,10 @@ pin-order:
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
 $(foreach level,ipf_slice ipf_top,$(foreach stage,$(STAGE_NAMES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
-.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco ipf_top-9_route_eco
+.PHONY: ipf_slice-9_route_eco ipf_top-9_vt_eco ipf_top-9_slew_split ipf_top-9_route_eco
 ipf_slice-9_route_eco: $(BUILD)/ipf_slice/9_route_eco.odb
 ipf_top-9_vt_eco: $(BUILD)/ipf_top/9_vt_eco.odb
+ipf_top-9_slew_split: $(BUILD)/ipf_top/9_slew_split.odb
 ipf_top-9_route_eco: $(BUILD)/ipf_top/9_route_eco.odb
 
 # Placed timing at the slow corner
