@@ -254,3 +254,26 @@ below.
        is in the flow yet (runs/clock_insertion.rst)
      - ``scripts/check_insertion``, with the budgets of the specification,
        section 7
+   * - DR-28
+     - On the chained top the Vt ECO's faster launch clock gate moves the
+       top's mean clock arrival and with it the register that the port
+       budgets count from (222.2 ps at FF against 227.8 ps), so the slices'
+       ``tx_tready`` and ``rx`` inputs read down to -14.4 ps of hold at FF
+       behind input buffers that are RVT already
+     - Serious
+     - The route ECO runs on the top after the Vt ECO. Its hold cells
+       (HB4xp67) would break setup on ``tx_tready``, so an endpoint that
+       the resizer leaves under the margin gets a BUFx2 on its pin
+     - ``signoff`` slack, final run (runs/final_run.rst, section 5)
+   * - DR-29
+     - The route ECO's mend finds the loads that it moves with
+       ``get_pins`` on names with escaped brackets, which match no pin. On
+       the top it moved 1 of the 25 loads that it named on a scan-enable
+       branch, which then read 374.4 ps at sign-off, and on the slice 1 of
+       15
+     - Serious
+     - On the top a slew split before the route ECO moves the loads over
+       288 ps, found by exact name, to a buffer of their own. Open on the
+       slice, whose route ECO still passes its slew limit, because a
+       corrected mend changes the slice and so rebuilds the top
+     - ``signoff`` electrical, final run (runs/final_run.rst, section 6)
