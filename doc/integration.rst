@@ -90,10 +90,10 @@ memory macros, compares the ports of each timing model with the netlist and
 the LEF with the routed database, and times the top at SS with each mode's
 SDC as read and as written. That setup and hold must lie within 2 ps of
 sign-off, except the ``shift`` hold, which is not compared because sign-off
-and the views read the clock gates' CLK to GCLK arcs differently (2.2 ps
-apart). A missing tool, file or figure fails the check, and so does an
-OpenROAD session that crashes, times out after 30 minutes or ends without
-its verdict line.
+and the views read the clock gates' CLK to GCLK arcs differently (31.314 ps
+at sign-off and 38.587 ps on the views in runs/final_run.rst). A missing
+tool, file or figure fails the check, and so does an OpenROAD session that
+crashes, times out after 30 minutes or ends without its verdict line.
 
 2. Clocks
 =========
@@ -114,7 +114,7 @@ The two are asynchronous, and the crossings between them are bounded at one
 Port budgets count from the mean clock arrival at the block's port
 registers, 610 in each slice and none at the top. The clocks of the packet
 buffer's read side and of the MAC must be balanced to that arrival.
-``scripts/check_insertion`` on the routed build of runs/rebuild.rst
+``scripts/check_insertion`` on the routed build of runs/final_run.rst
 measured it in the ``func`` mode together with the figures that the
 specification, section 7, budgets, all listed below. Arrivals count from
 the ``core_clk`` pin and include the delay of the BUFx4 that
@@ -132,24 +132,24 @@ pin.
      - Worst pin
    * - Mean arrival at the port registers
      - Reference for the neighbours
-     - 411.0 to 416.6 ps
-     - 271.5 to 277.1 ps
-     - ``u_slice3`` earliest, ``u_slice2`` latest
+     - 424.1 to 431.8 ps
+     - 284.8 to 292.0 ps
+     - ``u_slice1`` earliest, ``u_slice2`` latest
    * - Top tree, ``core_clk`` pin to a slice clock pin
      - 150 ps at SS
-     - 222.4 ps
-     - 152.6 ps
-     - ``u_slice1/clkbuf_0_core_clk/A``
+     - 237.4 ps
+     - 167.3 ps
+     - ``u_slice2/clkbuf_0_core_clk/A``
    * - Slice tree, slice clock pin to a register
      - 250 ps at SS
-     - 232.3 ps
-     - 162.4 ps
+     - 232.5 ps
+     - 162.5 ps
      - ``u_slice2/u_rewriter.out_header_mask[24]`` clock pin
    * - Whole insertion, to any ``core_clk`` clock pin
      - 400 ps at SS
-     - 460.8 ps
-     - 315.0 ps
-     - ``u_template_table.g_stage[12].stage_byte[7]`` clock pin
+     - 469.8 ps
+     - 329.8 ps
+     - ``u_slice2/u_rewriter.out_header_mask[24]`` clock pin
    * - Port window, largest offset from the slice's mean
      - 30 ps at SS and FF
      - 31.7 ps
@@ -157,14 +157,14 @@ pin.
      - ``u_sliceN/u_egress.skid_valid`` clock pin, late
 
 The top tree, the whole insertion and the port window exceed their budgets
-and are open. The sign-off clock check of runs/rebuild.rst, which judges
+and are open. The sign-off clock check of runs/final_run.rst, which judges
 each level's port registers against 47.15 ps, passes. The earliest port
 register of each slice is 9.8 ps before its mean at SS, and the eight clock
 gates on port paths, which are not judged, are clocked 108.4 ps before it.
 
-The 87 APB port registers are clocked at a mean of 84.3 ps after the
-``apb_clk`` pin at SS, 62.2 ps at TT and 51.1 ps at FF, and none is more
-than 2.1 ps from that mean (sign-off clock check of runs/rebuild.rst).
+The 87 APB port registers are clocked at a mean of 86.8 ps after the
+``apb_clk`` pin at SS, 65.3 ps at TT and 54.7 ps at FF, and none is more
+than 3.7 ps from that mean (sign-off clock check of runs/final_run.rst).
 
 3. Resets
 =========
@@ -311,7 +311,7 @@ slices, whose routing stops at M6. M8 and M9 carry power alone.
 
 The supply pins are the M9 straps of the top, 2 um wide with one of each
 rail every 6 um, running from y = 1.071 to 206.289 um.
-``flow/common/handoff_lef.tcl`` run on the routed top of runs/rebuild.rst
+``flow/common/handoff_lef.tcl`` run on the routed top of runs/final_run.rst
 writes 68 VDD and 69 VSS straps. The
 slices' supply pins are on M6, under the top's grid.
 
@@ -329,9 +329,10 @@ generated again and the top's IR analysis run again.
 
 The static drop limit of 2% of the supply a rail is shared as 0.5% inside
 a slice and 1.5% at the top, because the drops of the two levels add. The
-figures of runs/rebuild.rst (commit ae5f8d0 flow) are listed below, the
+figures of runs/final_run.rst (commit 66b140e flow) are listed below, the
 levels from the sign-off IR check, the sum from ``scripts/check_ir_sum``
-and the spread load from ``scripts/check_top_ir``, run by hand.
+and the spread load from ``scripts/check_top_ir``, both run by
+``make signoff`` after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -346,25 +347,25 @@ and the spread load from ``scripts/check_top_ir``, run by hand.
      - 0.404%
    * - ``ipf_top``, fed at the bump points
      - 1.5%
-     - 1.250%
+     - 1.224%
      - 0.987%
    * - Sum
      - 2%
-     - 1.657%
+     - 1.632%
      - 1.391%
    * - ``ipf_top``, each slice's load spread over its supply straps
      - 1.5%
-     - 0.758%
-     - 0.830%
+     - 0.800%
+     - 0.702%
 
-The worst top drops lie over the slices, 8.75 mV of VDD in ``u_slice0``
+The worst top drops lie over the slices, 8.57 mV of VDD in ``u_slice0``
 and 6.91 mV of VSS in ``u_slice2``.
 
 6.3 Power
 ---------
 
-The sign-off power check of runs/rebuild.rst read 63.3 mW for each slice
-and 280 mW for the top, the four slices included at 63.25 mW each. The
+The sign-off power check of runs/final_run.rst read 63.3 mW for each slice
+and 279.7 mW for the top, the four slices included at 63.25 mW each. The
 figures are taken at TT in the ``func`` mode on the bench's workload run
 (``+test=workload``), in which a slice sends 999 egress beats per 1,000
 cycles. The activity comes from a simulation without cell delays and
@@ -379,7 +380,7 @@ stitched in placement into 18 chains, none of which crosses a clock, and
 the synchronizer stages are not scanned. Chain n enters at ``scan_in[n]``
 and leaves at ``scan_out[n]``. SDFH has only QN, so every stage inverts and
 a chain of odd length delivers the complement of what was shifted in. The
-chains of the build of runs/rebuild.rst are listed below from the flow's
+chains of the build of runs/final_run.rst are listed below from the flow's
 chain reports.
 
 .. list-table::
@@ -408,16 +409,16 @@ chain reports.
 
 The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
 clocks at 10 ns. ``scan_en`` also drives the SE pin of every clock gate.
-In runs/rebuild.rst, ``scripts/check_scan_shift`` shifted a pattern through
+In runs/final_run.rst, ``scripts/check_scan_shift`` shifted a pattern through
 all 18 chains of the routed netlists and passed, and ``scripts/flat_timing``
-read +396.4 ps of shift setup at SS and +8.6 ps of shift hold at FF.
+read +384.5 ps of shift setup at SS and +11.2 ps of shift hold at FF.
 
 8. Estimates and open items
 ===========================
 
 The clock insertion figures of section 2.2 and the bump map of section 6.1
 are open. The other items that are estimated, unchecked or open on the
-build of runs/rebuild.rst (commit ae5f8d0 flow) are listed below.
+build of runs/final_run.rst (commit 66b140e flow) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -436,25 +437,30 @@ build of runs/rebuild.rst (commit ae5f8d0 flow) are listed below.
    * - Top timing on the slice abstract
      - Sign-off and the top's timing models see each slice through its
        timing model. Flat timing of both netlists with both SPEFs passes at
-       SS and FF in both modes (functional setup +11.6 ps at SS, hold
-       +3.5 ps at FF, ``scripts/flat_timing``). TT is not timed flat
-   * - Top electrical (signoff/pending)
-     - 2 pins over the 320 ps transition limit at SS in both modes, 325.0
-       and 323.4 ps at the inputs of two return-bus INVx3 drivers, none at
-       TT or FF
+       SS and FF in both modes (functional setup +11.5 ps at SS, hold
+       +11.2 ps at FF, ``scripts/flat_timing``). TT is not timed flat
+   * - Top electrical
+     - No pin over the 320 ps transition limit at SS, TT or FF in either
+       mode, the worst 290.0 ps at SS and 292.9 ps at FF (``_07187_/A1``)
+   * - Sign-off verdicts
+     - ``ipf_slice`` reads SIGNOFF PASS with 28 checks passed. ``ipf_top``
+       reads SIGNOFF OPEN with 29 checks passed. Its goals check is open
+       (signoff/pending), because the locked aspect-ratio goal names
+       figures that the sign-off command does not measure, and its release
+       run fails on that goal alone
    * - Margins
-     - Slice setup +2.2 ps at SS and top hold +0.9 ps at FF at sign-off
+     - Slice setup +2.2 ps at SS and top hold +5.0 ps at FF at sign-off
    * - Insertion in the ``shift`` mode
-     - Incomplete. The timer gives no rising edge through a clock gate whose
-       SE is held at 1, so 12,886 clock pins are left out and that part of
-       ``scripts/check_insertion`` fails
+     - Complete. ``scripts/check_insertion`` reads the clock gates' CLK to
+       GCLK arcs without their conditions, so no clock pin is left out, and
+       the shift mode reads the same judged figures as the ``func`` mode
    * - Capture
      - Only the ``func`` and ``shift`` modes are constrained, and capture
        with ``test_mode`` at 1 is not timed
 
-That build was made before the hand-off target was added, and
-``scripts/check_handoff`` has not run on it. The top flow has since
-changed, with repeater chains to the slices from placement on and the final
-power grid built before placement. Views made by ``make handoff`` at a later
-commit therefore come from a new build, and every figure in this document
-must be read again on it.
+The views of that build were written by ``make handoff`` at commit 66b140e,
+on a top built with repeater chains to the slices from placement on, the
+final power grid before placement, and a slew split and a route ECO after
+the Vt ECO (runs/final_run.rst). ``scripts/check_handoff`` passed on them,
+with the top's functional setup (34.332 ps) and hold (31.314 ps) at SS
+equal to sign-off's.

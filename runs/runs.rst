@@ -357,6 +357,24 @@ The runs are listed below, one row each.
      - 0
      - 2 after 53 passes
      - not read
+   * - `Final run <final_run.rst>`_, route ECO on the top for hold, commit f438175
+     - ipf_top
+     - GDS (sign-off run)
+     - +34.3
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 1,900.5 (sign-off cell area)
+   * - `Final run <final_run.rst>`_, slew split before the route ECO, commit 66b140e
+     - ipf_top
+     - GDS (sign-off run)
+     - +34.3
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 1,900.3 (sign-off cell area)
    * - `Clock trials <clock_insertion.rst>`_, BUFx24 at the pin, slice branch one level shorter (scratch flow)
      - ipf_top
      - global route

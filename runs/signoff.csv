@@ -20,16 +20,16 @@ ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95
 ipf_top,bench_first_beat_latency_cycles,8
 ipf_top,bench_jumbo_cycles,314
-ipf_top,cell_area_um2,1931.16
+ipf_top,cell_area_um2,1900.27
 ipf_top,core_area_um2,84480
 ipf_top,die_area_um2,85548.4
 ipf_top,excepted_endpoints,534
 ipf_top,exceptions,20
-ipf_top,hold_slack_ns,0.000932
+ipf_top,hold_slack_ns,0.00503
 ipf_top,max_delays_ns,32.829
 ipf_top,period_ns,0.943
-ipf_top,power_mw,280.002
-ipf_top,setup_slack_ns,0.044967
+ipf_top,power_mw,279.694
+ipf_top,setup_slack_ns,0.034332
 ipf_top,synth_cells,7351
 ipf_top,timed_endpoints,18144
-ipf_top,wire_length_um,400722
+ipf_top,wire_length_um,402280
