@@ -6,6 +6,35 @@
 # driver takes the next stronger cell of its family and flavour, so that its
 # net keeps its wires and the parasitics at hand still hold.
 
+# Timer objects of pins and cells, found by their exact database names. The
+# names of registers in arrays carry escaped brackets, and get_pins and
+# get_cells given a list of such names return only those without (2 of 22
+# pins on one top net), so that a mend moved 1 of 25 loads. A name that is not
+# found stops the stage.
+proc exact_pins {names} {
+    set pins {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            error "resize_util: no pin $name"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc exact_cells {insts} {
+    set cells {}
+    foreach inst $insts {
+        set cell [sta::find_instance [$inst getName]]
+        if {$cell eq "" || $cell eq "NULL"} {
+            error "resize_util: no cell [$inst getName]"
+        }
+        lappend cells $cell
+    }
+    return $cells
+}
+
 proc drive_strength {name} {
     if {![regexp {^.+?x(p?)(\d+)(p(\d+))?f?_ASAP7_75t_[A-Z]+$} $name -> point whole - fraction]} {
         return {}

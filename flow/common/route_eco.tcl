@@ -133,7 +133,7 @@ if {"electrical" in $eco_parts} {
             set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
             set how "its [llength $far] farthest loads buffered"
         }
-        insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $moved] \
+        insert_buffer -buffer_cell $eco_buffer -load_pins [exact_pins $moved] \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
             -buffer_name eco_buffer -net_name eco_net
         puts "route_eco: [$net getName] from [[$driver getInst] getName] read [format %.1f $worst] ps, $how"
@@ -247,7 +247,7 @@ puts "route_eco: [llength $changed_insts] cells new or resized"
 if {[llength $changed_insts] > 0} {
     # A site of room at each side, so that the new cells leave the access
     # points of their locked neighbours' pins free
-    set_placement_padding -instances [get_cells [lmap inst $changed_insts {$inst getName}]] -left 1 -right 1
+    set_placement_padding -instances [exact_cells $changed_insts] -left 1 -right 1
     detailed_placement
 }
 foreach inst $locked {

@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $added] > 0} {
-    set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+    set_placement_padding -instances [exact_cells $added] -left 1 -right 1
     detailed_placement
 }
 foreach inst $locked {
