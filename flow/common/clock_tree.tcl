@@ -58,6 +58,21 @@ if {[llength $block_masters] > 0} {
     lappend tree_nets [$trunk getName]
 }
 
+# A level may name a buffer for the clock pin. It stands just inside the pin
+# and drives the slice branch's root and the top trunk's root itself, and the
+# pin's net is left out of the tree builder's nets, whose root buffer and
+# level on that net took about 60 ps at SS on the top (runs/clock_insertion.rst,
+# section 4). The driving cell of the SDC then sees a net of 2 um.
+if {[info exists clock_port_buffer] && $clock_port_buffer ne ""} {
+    move_to_buffer $clock_net [net_sinks $clock_net] $clock_port_buffer clock_port
+    set box [[$block findBTerm $clock_port] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {[$box yMin] - round(2.0 * [$block getDbUnitsPerMicron])}]
+    [$block findInst clock_port_buffer] setLocation $port_x $port_y
+    set tree_nets [lsearch -all -inline -not -exact $tree_nets [$clock_net getName]]
+    puts "clock_tree: $clock_port_buffer at the clock pin, [llength $tree_nets] nets for the tree builder so far"
+}
+
 set gates {}
 foreach iterm [$trunk getITerms] {
     set inst [$iterm getInst]

@@ -180,9 +180,10 @@ proc move_to_buffer {net iterms master_name name} {
 
 # A balanced tree of buffers from a branch net to the block clock pins on it,
 # in the channel just above the pins. The pins are split by x into halves
-# until one is left, each half getting a buffer at the middle of its pins, so
-# that every pin sees the same wire lengths when the blocks are in a row. A
-# half of one pin has its buffer right above that pin.
+# until clock_block_leaf pins (one unless the level sets it) are left, each
+# half getting a buffer at the middle of its pins, so that every pin sees the
+# same wire lengths when the blocks are in a row. A half of one pin has its
+# buffer right above that pin.
 proc build_block_tree {net master_name offset} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -210,7 +211,11 @@ proc build_block_tree {net master_name offset} {
 
 proc split_block_pins {net sorted master y} {
     set block [ord::get_db_block]
-    if {[llength $sorted] == 1} {
+    set leaf 1
+    if {[info exists ::clock_block_leaf]} {
+        set leaf $::clock_block_leaf
+    }
+    if {[llength $sorted] <= $leaf} {
         return
     }
     set half [expr {[llength $sorted] / 2}]

@@ -115,9 +115,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # Registers fed straight from an input port are clocked ahead of the mean at
 # SS, inside the 30 ps that the port budgets allow, because every ps of lead
 # saves hold buffers at the pins. The rx_ registers on the south edge lead by
-# 20 ps, because their setup slack is large. The tpl_ return registers on the
-# north edge lead by 10 ps only, because the top's return bus to the farthest
-# slice pays for the lead.
+# 12 ps: they set the window's low side, while the egress valid registers,
+# which tx_tready reaches through logic and which stay on the free branches,
+# set its high side, so a lead of 20 ps left a window of 31.7 ps at SS and
+# 32.2 ps at FF against 30 ps, and 12 ps gave 19.8 and 21.8 ps with 71 hold
+# buffers at the tree stage against 311 (runs/clock_insertion.rst, section 5).
+# The tpl_ return registers on the north edge lead by 10 ps only, because the
+# top's return bus to the farthest slice pays for the lead.
 set clock_port             core_clk
 set other_clock_ports      {}
 set block_masters          {}
@@ -130,7 +134,7 @@ set clock_branch_buffer    BUFx12_ASAP7_75t_R
 set clock_delay_buffer     BUFx2_ASAP7_75t_SL
 set clock_sram_buffer      BUFx12_ASAP7_75t_SL
 set clock_balance_step     16.0
-set clock_port_lead        {south 20.0 north 10.0}
+set clock_port_lead        {south 12.0 north 10.0}
 # Leaves are kept small. One of 29 registers over 40 um routed to 62 ps of
 # clock-pin slew at TT, where 60 ps is the limit.
 set clock_cluster_size     24

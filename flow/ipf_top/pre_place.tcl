@@ -16,10 +16,11 @@
 # Here each launch flop is placed in the channel beside the SRAM pin that
 # drives it, two columns against each SRAM, and kept FIRM through global
 # placement, after which global_place.tcl sets it PLACED again, so that
-# repair may resize it and the detailed placer legalizes it. Soft placement
-# blockages over the channel and over the band below the SRAM pair keep the
-# global placer's cells out of both, while the detailed placer, which ignores soft
-# blockages, can still legalize repair and hold buffers into them.
+# repair may resize it and the detailed placer legalizes it. A soft placement
+# blockage over the band below the SRAM pair, and over the channel where
+# launch_block_channel is 1 (settings.tcl), keeps the global placer's cells
+# out, while the detailed placer, which ignores soft blockages, can still
+# legalize repair and hold buffers into it.
 
 source $root/flow/common/floorplan_util.tcl
 
@@ -166,8 +167,8 @@ proc place_launch_register {} {
         }
     }
 
-    # The soft blockages: the channel, and the band between the slices and the
-    # two SRAMs below them. With the band blocked only 4 um either side of the
+    # The soft blockages: the band between the slices and the two SRAMs below
+    # them, and the channel where launch_block_channel is 1. With the band blocked only 4 um either side of the
     # channel, the staging buffer gathered in the band under the SRAMs beside
     # the channel's mouth.
     set band_low [expr {$channel_low - [um $sram_gap]}]

@@ -65,9 +65,10 @@ set macro_grid_x    0.054
 set macro_grid_y    2.160
 
 # The return-bus launch register stands in the template channel, two columns
-# against each SRAM beside its read pins (pre_place.tcl). The channel and the
-# band below the SRAM pair are soft placement blockages, which keep the
-# staging buffer out of both.
+# against each SRAM beside its read pins (pre_place.tcl). The band below the
+# SRAM pair is a soft placement blockage, which keeps the staging buffer out
+# of it. The channel itself is blocked too only where launch_block_channel is
+# 1; it is 0 here, so the global placer may use the channel's free rows.
 set launch_register_pattern {u_arbiter.rsp_data*}
 set launch_read_pin_pattern {rd_out*}
 set launch_register_columns 2
@@ -149,6 +150,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # branches are built as in the slice. The SRAMs are clocked with the
 # registers, because the grant reaches their address from the farthest slice
 # in one cycle.
+#
+# A BUFx24 at the clock pin drives the roots of the slice branch and of the
+# trunk, and the slice branch is built of BUFx24 and ends one level early,
+# each last buffer driving two slice clock pins. Against BUFx16f levels ending
+# at one pin each, this took the slice clock pins from 213.0 to 189.2 ps at SS
+# at global route, with setup at SS from +38.9 to +56.0 ps and hold at FF
+# from +7.6 to +13.5 ps (runs/clock_insertion.rst, section 4).
 set clock_port             core_clk
 set other_clock_ports      {apb_clk}
 set block_masters          {ipf_slice}
@@ -160,8 +168,10 @@ set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_branch_buffer    BUFx12_ASAP7_75t_R
 set clock_delay_buffer     BUFx2_ASAP7_75t_SL
 set clock_sram_buffer      BUFx12_ASAP7_75t_SL
-set clock_block_buffer     BUFx16f_ASAP7_75t_SL
+set clock_block_buffer     BUFx24_ASAP7_75t_SL
 set clock_block_offset     2.0
+set clock_block_leaf       2
+set clock_port_buffer      BUFx24_ASAP7_75t_SL
 set clock_balance_step     16.0
 set clock_port_lead        {south 0.0 north 0.0}
 # Leaves are kept small. One of 29 registers over 40 um routed to 62 ps of
@@ -192,3 +202,8 @@ set hold_cells             {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 # 411 ps on the extracted routes). A margin of 45% repaired 631 nets at
 # global route, but the run did not end (see the hold margin above).
 set slew_margin            20
+
+# Detailed route: the router's passes end after pass 29. On the top of
+# runs/final_run.rst the count stood at 2 from pass 21 to pass 63, an hour of
+# passes, and the route fix then cleared them.
+set detail_route_end_iter  30
