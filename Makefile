@@ -194,8 +194,9 @@ $(eval $(call flow_stage,ipf_top,6_detail_place,flow/common/detail_place.tcl,$(B
 # ----------------------------------------------------------------------------
 
 # The tree, the global route and the routed level repair at SS and FF in one
-# session. Routing takes 6 threads, so the two levels can run side by side.
-ROUTE_THREADS := 6
+# session. Routing takes 12 threads: the top is routed only once the slice is,
+# on its routed abstract, so the two never route side by side.
+ROUTE_THREADS := 12
 REPAIR_ENV    := IPF_CORNERS="SS FF" IPF_THREADS=$(THREADS)
 ROUTE_ENV     := IPF_CORNERS="SS FF" IPF_THREADS=$(ROUTE_THREADS)
 TREE_TCL      := flow/common/clock_util.tcl flow/common/stage_report.tcl
@@ -226,7 +227,11 @@ $(BUILD)/ipf_top/9_detail_route.odb: $(BUILD)/ipf_top/9_detail_route.stamp
 	    2>&1 | tee $(BUILD)/ipf_top/logs/9_detail_route.log || test -s $@.failed ; \
 	fi
 	test -s $@ || cp $@.failed $@
-$(eval $(call flow_stage,ipf_top,9_route_fix,flow/common/route_fix.tcl,$(BUILD)/ipf_top/9_detail_route.odb,,$(ROUTE_ENV)))
+$(eval $(call flow_stage,ipf_top,9_route_fix,flow/common/route_fix.tcl,$(BUILD)/ipf_top/9_detail_route.odb,$(BUILD)/ipf_top/reports/9_route_drc.rpt,$(ROUTE_ENV)))
+
+# The route fix reads the markers from the router's report
+$(BUILD)/ipf_top/reports/9_route_drc.rpt: $(BUILD)/ipf_top/9_detail_route.odb
+	test -f $@
 
 # Routed database of each level, which extraction and the route repair read
 ROUTED_ipf_slice := 9_detail_route
@@ -308,6 +313,16 @@ ipf_top-9_route_fix: $(BUILD)/ipf_top/9_route_fix.odb
 
 pin-order:
 	scripts/gen_pin_order rtl/ipf_slice.v flow/ipf_slice/pin_order.txt
+
+# The top's stages from the tree on are built only on the routed slice's
+# abstract. Asked for on another, make would rebuild the top on that one.
+TOP_ROUTED_GOALS := $(addprefix ipf_top-,7_clock_tree 8_global_route 9_detail_route 9_route_fix \
+                    9_route_repair 9_vt_eco 9_slew_split 9_route_eco final)
+ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_STAGE),final)
+$(error $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)) reads the routed slice's abstract: add ABSTRACT_STAGE=final)
+endif
+endif
 
 # Stage shortcuts, for example make ipf_slice-2_floorplan
 STAGE_NAMES += 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place

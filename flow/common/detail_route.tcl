@@ -10,11 +10,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# A level may end the router's passes early (detail_route_end_iter), where
+# its last passes no longer move the count; the route fix then takes up what
+# is left.
+set end_iter {}
+if {[info exists detail_route_end_iter]} {
+    set end_iter [list -droute_end_iter $detail_route_end_iter]
+}
 detailed_route \
     -output_drc            $reports/9_route_drc.rpt \
     -output_maze           $reports/9_route_maze.log \
     -drc_report_iter_step  5 \
-    -verbose               1
+    -verbose               1 \
+    {*}$end_iter
 
 # ----------------------------------------------------------------------------
 # Checks and output
