@@ -250,8 +250,10 @@ below.
        slice branch one level shorter, takes the slice clock pins from
        208.5 ps to 162.1 ps at the tree stage, still over the budget once
        routed. A slice whose south port registers lead by 12 ps rather than
-       20 ps reads a window of 19.8 ps and passes its own sign-off. Neither
-       is in the flow yet (runs/clock_insertion.rst)
+       20 ps reads a window of 19.8 ps and passes its own sign-off. Both
+       are in the flow since commit 382115e; the closure run's top reads
+       176.1 ps at its tree stage, still over the budget, and has no
+       routed figure yet (runs/clock_insertion.rst, section 7)
      - ``scripts/check_insertion``, with the budgets of the specification,
        section 7
    * - DR-28
@@ -273,7 +275,9 @@ below.
        15
      - Serious
      - On the top a slew split before the route ECO moves the loads over
-       288 ps, found by exact name, to a buffer of their own. Open on the
-       slice, whose route ECO still passes its slew limit, because a
-       corrected mend changes the slice and so rebuilds the top
+       288 ps, found by exact name, to a buffer of their own. The mend and
+       both paddings now find pins and cells by their exact names and stop
+       on a name not found (commit 6f1ef0f); on the slice of the closure
+       run the mend moved all 23 loads that it named on ``net1206``
      - ``signoff`` electrical, final run (runs/final_run.rst, section 6)
+       and closure run (runs/closure_run.rst, section 2)

@@ -209,3 +209,53 @@ with the balancing step made to remove its own overshoot rather than
 delay the other side. The top's launch branch of 546 registers then sets
 the whole insertion, and its ICGx1 and the levels below it are the next
 place to look.
+
+7. In the flow
+--------------
+
+Commit 382115e put trial 3's tree and the 12 ps south lead into the flow:
+the top's settings give ``clock_port_buffer`` (a BUFx24 2 um inside the
+clock pin, which drives the pin's sinks), a BUFx24 slice branch that ends
+at two slice pins a buffer (``clock_block_leaf``), and the slice's
+``clock_port_lead`` is 12 ps south and 10 ps north. Before committing, the
+flow of that commit was run through the tree stage on the detailed
+placement of runs/final_run.rst's top in a scratch folder; it read trial
+3's figures again: slice clock pins 191.4 ps at SS on the placement
+estimate, one balancing BUFx2 ahead of the slice branch, six delay
+buffers, slices 414.0 ps, top registers 422.0 ps, setup +52.4 ps at SS and
+hold +3.9 ps at FF.
+
+The closure run (runs/closure_run.rst) built both levels of that flow from
+a fresh clone. Its slice, with the 12 ps lead, reads SIGNOFF PASS. Its
+top's tree stage read, at SS on the placement estimate:
+
+::
+
+   clock_tree: BUFx24_ASAP7_75t_SL at the clock pin, 1 nets for the tree builder so far
+   clock_tree: 381 delay buffers balance 69 branches to 354.7 ps
+   clock_tree: 4 delay buffers, slices 404.5 ps (228.4 ps inside), top registers 404.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS, placement estimate
+     - Budget (ps)
+     - Flow of runs/final_run.rst (ps)
+     - Closure run (ps)
+   * - Pin to the slice clock pins
+     - 150
+     - 208.5
+     - 176.1
+   * - Pin to the top's registers, mean
+     - 400 (whole)
+     - 429.4
+     - 404.9
+
+Both stay over their budgets, and routing has added 10 to 15 ps to the
+placement estimate on every top so far. The return-bus launch branch of
+546 registers reads 391.8 ps after balancing. The routed figures and the
+port window of this flow are not measured, because the run's top had no
+routed database by the end of the session (runs/closure_run.rst). Three
+well-founded trials on the top's tree (sections 3 and 4) have not ended
+the insertion miss; it stays in signoff/pending with the best routed
+figure of release 1.0 and this tree-stage figure.

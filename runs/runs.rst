@@ -393,6 +393,24 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 3,390 (sign-off cell area)
+   * - `Closure run <closure_run.rst>`_, fresh clone of d59c211
+     - ipf_slice
+     - GDS (sign-off run)
+     - +7.3
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 3,390.1 (sign-off cell area)
+   * - `Closure run <closure_run.rst>`_, fresh clone of d59c211
+     - ipf_top
+     - route fix (not ended)
+     - +33.1 (global route)
+     - 0.0
+     - +14.2 (global route)
+     - 0
+     - 3 after detailed route
+     - 1,884.2 (global route)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

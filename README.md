@@ -18,15 +18,29 @@ without it.
 
 ## Status
 
-Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8). The slice is
-signed off: its sign-off and its release run read SIGNOFF PASS. The top is
-not signed off. Its sign-off reads SIGNOFF OPEN, with every check passed
-but one goal that cannot be evaluated: the locked aspect-ratio goal names
-figures (`width_um`, `height_um`) that the sign-off command does not
-measure, so its release run fails on that goal alone. Of the project's own
-target scripts, all pass but the clock-insertion check. Every figure below
-comes from the `make THREADS=6 signoff` run of runs/final_run.rst, in a
-fresh clone, unless its row says otherwise.
+Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8).
+Its slice is signed off: its sign-off and its release run read SIGNOFF
+PASS. Its top is not signed off. Its sign-off reads SIGNOFF OPEN, with
+every check passed but one goal that cannot be evaluated: the locked
+aspect-ratio goal names figures (`width_um`, `height_um`) that the sign-off
+command does not measure, so its release run fails on that goal alone. Of
+the project's own target scripts, all pass but the clock-insertion check.
+The targets table below gives that run's figures, from the `make
+THREADS=6 signoff` run of runs/final_run.rst in a fresh clone, unless a
+row says otherwise.
+
+The flow at the head of main differs from release 1.0: the route ECO finds
+its pins by their exact names (DR-29), the slice's south port registers
+lead by 12 ps rather than 20 ps, the top's clock pin drives a BUFx24 beside
+it and the slice branch is one level shorter, and routing runs on 12
+threads. `make THREADS=6 signoff` of that flow in a fresh clone
+(runs/closure_run.rst, commit d59c211) built the slice and signed it off
+(SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), but its top did
+not reach sign-off within the session: the detailed route ended after 30
+passes with 3 violations at the west edge of the low template SRAM, and
+the route fix was still working them down (6 after 17 passes) when the
+run was recorded. So the top of the current flow has no routed database,
+and none of its figures below are of the current flow.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
@@ -37,36 +51,45 @@ Closed:
   30) in CI. The one surviving slice mutant of RTL freeze is now caught by
   a frame behind an early-ended dropped frame.
 - Both levels placed, routed, repaired on their extracted routes and
-  streamed by `make signoff` in a fresh clone. The slice's databases are
-  byte-identical to those of the project's own build folder.
+  streamed by `make signoff` in a fresh clone for release 1.0.
 - Timing, slew, IR drop, DRC, LVS (traced, as the kit has no deck), power
-  and the hand-off views at both levels. Read back from the views, the
-  top's setup and hold at SS equal sign-off's.
+  and the hand-off views at both levels for release 1.0. Read back from the
+  views, the top's setup and hold at SS equal sign-off's.
+- The slice of the current flow: SIGNOFF PASS in sign-off (29 checks).
+  The route ECO's mend moved all 23 loads that it named (1 of 15 before).
 
 Open (signoff/pending):
-- The top's aspect-ratio goal, which the sign-off command cannot evaluate
-  as written. The top measures 412.560 x 207.360 um, a ratio of 1.99.
-- Clock insertion over the budgets of specification section 7 (237.4 ps
-  from the `core_clk` pin to the slice clock pins against 150 ps, 469.8 ps
-  in all against 400 ps) and the port-register window (31.7 ps at SS,
-  32.2 ps at FF against 30 ps). Trials that close part of it are recorded
-  in runs/clock_insertion.rst and are not yet in the flow, because each
-  needs a new slice and top.
-- The route ECO's mend finds its pins by pattern and misses names with
-  brackets (DR-29). The top works round it with its slew split stage; the
-  slice, which passes its slew limit, keeps it until the next rebuild.
-- Margins are thin: slice setup +2.2 ps at SS, top hold +5.0 ps at FF.
+- The top's locked aspect-ratio goal, which the sign-off command cannot
+  evaluate as written. Goals named `width_um` and `height_um` in the
+  project's configuration do not help, because the command judges the
+  locked goals first. The project goal `die_aspect_ratio` (die width over
+  height, 1.9 to 2.1) stands in: it reads 1.9896 on the top's clock-tree
+  database of runs/closure_run.rst and fails on a copy with a taller die.
+- Clock insertion over the budgets of specification section 7 (release
+  1.0: 237.4 ps from the `core_clk` pin to the slice clock pins against
+  150 ps, 469.8 ps in all against 400 ps). The current flow's tree stage
+  reads 176.1 ps and 404.9 ps on the placement estimate
+  (runs/closure_run.rst, section 3), still over both; no routed figure.
+- The port-register window (release 1.0: 31.7 ps at SS, 32.2 ps at FF
+  against 30 ps). The 12 ps south lead that read 19.8 ps and 21.8 ps in
+  its trial is now in the flow, but no routed top of the current flow has
+  been read by `scripts/check_insertion`.
+- The top of the current flow: detailed route and route fix, then route
+  repair, Vt ECO, slew split, route ECO, hand-off views and sign-off.
+- Margins are thin: release 1.0's slice setup +2.2 ps at SS and top hold
+  +5.0 ps at FF; the current slice reads +7.3 ps and +5.4 ps.
 - The route ECO's detailed route on a DRT-1231 stop has still not run.
 
 ## Targets
 
 The targets are listed below with their measured values. "Final" is
-runs/final_run.rst and "rebuild" runs/rebuild.rst.
+runs/final_run.rst (release 1.0), "closure" runs/closure_run.rst (the
+current flow, slice only) and "rebuild" runs/rebuild.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +2.2 ps, top +34.3 ps routed; flat +11.5 ps functional, +384.5 ps shift (final) | sign-off slack, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +11.4 ps, top +5.0 ps routed, both modes; flat +11.2 ps in both modes (final) | sign-off slack, scripts/flat_timing |
+| Clock `core_clk`, setup at SS | 943 ps | slice +2.2 ps, top +34.3 ps routed; flat +11.5 ps functional, +384.5 ps shift (final); slice +7.3 ps (closure) | sign-off slack, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +11.4 ps, top +5.0 ps routed, both modes; flat +11.2 ps in both modes (final); slice +5.4 ps (closure) | sign-off slack, scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run (final, release) |
 | First input beat to first output beat | at most 10 cycles | 8 | bench, latency run (final, release) |
 | 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run (final, release) |
@@ -77,12 +100,12 @@ runs/final_run.rst and "rebuild" runs/rebuild.rst.
 | Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.224% and 0.987%, sum 1.632% and 1.391%; top with each slice's load spread 0.800% and 0.702% (final) | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
 | Slew at every input pin | 320 ps | none over at either level; top worst 290.0 ps at SS (final) | sign-off electrical |
 | Power, typical workload | none | slice 63.3 mW, top 279.7 mW with its four slices (final) | sign-off power |
-| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 237.4 ps, 232.5 ps, 469.8 ps (final) | scripts/check_insertion |
+| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 237.4 ps, 232.5 ps, 469.8 ps (final); tree stage of the current top 176.1 ps and 404.9 ps on the placement estimate (closure) | scripts/check_insertion |
 | Port registers about their mean | 30 ps | 31.7 ps at SS, 32.2 ps at FF (final) | scripts/check_insertion |
 | Store read cycle at SS | closes | read data +500.5 ps, read address +161.0 ps (routed, extracted, final) | scripts/report_store_read |
 | No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels (final) | scripts/check_no_128x64 |
 | Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band (final) | scripts/check_channels |
-| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, 1.99 (final) | sign-off goals; the top's ratio goal cannot be evaluated (signoff/pending) |
+| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, 1.99 (final); project goal die_aspect_ratio 1.9896 on the current top's tree stage (closure) | sign-off goals; the locked ratio goal cannot be evaluated, the project goal stands in (signoff/pending) |
 
 With the sizing parameter at its planned value (two header contexts), both
 levels synthesize below their planned cell counts; routed, the slice is at
