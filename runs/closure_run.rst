@@ -162,13 +162,43 @@ detailed route's database with its 3 violations, written by
 
 Both fresh-clone runs of this chained top have ended their detailed route
 with a few violations at the same place: the west edge of the low template
-SRAM, at x = 210.6 um, where its ``rd_out`` pins stand and where the
-template channel holds the 546 return-bus launch registers with their
-launch inverters and trunk nets on M6. The cause is the pin and wire
-density of that channel at the SRAM's pin edge; the detailed router's
-passes alone do not clear it in 30 passes. Not tried: a routing keep-out
-along that SRAM edge, or moving the launch registers' trunk repeaters off
-the M6 tracks in front of the SRAM pins.
+SRAM (x = 210.600 to 243.850 um, y = 110.160 to 194.160 um), where its
+``rd_out`` pins stand. The nets at the markers were read on the detailed
+route's database after the run was recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver (um)
+     - Load (um)
+   * - ``rsp_data[228]``
+     - launch inverter ``_07862_`` at 206.8, 143.1
+     - trunk repeater ``return_bus_143_trunk`` at 211.5, 109.4
+   * - ``rsp_data[192]``
+     - launch inverter ``_07898_`` at 206.3, 137.4
+     - trunk repeater ``return_bus_103_trunk`` at 215.8, 109.4
+   * - ``rsp_data[45]``
+     - launch inverter ``_08045_`` at 206.6, 117.5
+     - trunk repeater ``return_bus_400_trunk`` at 233.6, 108.8
+   * - ``return_bus_148_trunk_net``
+     - trunk repeater at 211.5, 108.5
+     - chains at 159.9 and 261.9, 102 um
+
+The launch registers and their inverters stand in the template channel
+west of the SRAM (the window x = 205 to 210.6 um, y = 105 to 140 um holds
+901 cells with 4,133 pins), while the trunk repeaters stand in a row just
+below the SRAM's south edge, from x = 204 um to beyond 233 um. So each
+launch net runs south along the SRAM's west edge and turns east under it,
+and turns round the SRAM's south-west corner at (210.6, 110.2 um), which
+is where every marker of both runs lies. Of the 547 trunk repeaters, 275
+stand west of the SRAM's edge; of the other 272, 237 are driven from west
+of that edge and above the SRAM's south edge, so 237 launch nets turn that
+corner (counted by a script on the same database). This reading
+was made after the run and nothing was changed on it. The next step it
+points to is to place each trunk repeater in the channel below its launch
+inverter, west of the SRAM's edge, so that no launch net turns round the
+SRAM's corner; it was not tried.
 
 5. Sign-off configuration
 -------------------------

@@ -76,6 +76,10 @@ Open (signoff/pending):
   been read by `scripts/check_insertion`.
 - The top of the current flow: detailed route and route fix, then route
   repair, Vt ECO, slew split, route ECO, hand-off views and sign-off.
+  Both fresh-clone runs of the chained top ended their detailed route with
+  a few violations at the low template SRAM's south-west corner, which 237
+  launch nets turn on their way from the template channel to trunk
+  repeaters placed under the SRAM (runs/closure_run.rst, section 4).
 - Margins are thin: release 1.0's slice setup +2.2 ps at SS and top hold
   +5.0 ps at FF; the current slice reads +7.3 ps and +5.4 ps.
 - The route ECO's detailed route on a DRT-1231 stop has still not run.
