@@ -196,9 +196,12 @@ stand west of the SRAM's edge; of the other 272, 237 are driven from west
 of that edge and above the SRAM's south edge, so 237 launch nets turn that
 corner (counted by a script on the same database). This reading
 was made after the run and nothing was changed on it. The next step it
-points to is to place each trunk repeater in the channel below its launch
-inverter, west of the SRAM's edge, so that no launch net turns round the
-SRAM's corner; it was not tried.
+points to is to keep every trunk repeater west of the low SRAM's edge, so
+that no launch net turns round that corner, while spreading them along the
+band under the high SRAM rather than stacking them at the channel's mouth:
+with every trunk at its launch register's x, an earlier run held 220
+violations after 16 passes there (runs/final_run.rst, section 9). It was
+not tried.
 
 5. Sign-off configuration
 -------------------------
