@@ -38,9 +38,10 @@ threads. `make THREADS=6 signoff` of that flow in a fresh clone
 (SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), but its top did
 not reach sign-off within the session: the detailed route ended after 30
 passes with 3 violations at the west edge of the low template SRAM, and
-the route fix was still working them down (6 after 17 passes) when the
-run was recorded. So the top of the current flow has no routed database,
-and none of its figures below are of the current flow.
+the route fix had brought them to 2 after 31 passes and held 2 through
+pass 40 when the run was recorded. So the top of the current flow has no
+routed database, and its only figures below are those of its tree stage
+and of its die, marked "closure".
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
@@ -55,7 +56,8 @@ Closed:
 - Timing, slew, IR drop, DRC, LVS (traced, as the kit has no deck), power
   and the hand-off views at both levels for release 1.0. Read back from the
   views, the top's setup and hold at SS equal sign-off's.
-- The slice of the current flow: SIGNOFF PASS in sign-off (29 checks).
+- The slice of the current flow: SIGNOFF PASS in sign-off and in its
+  release run (29 checks each).
   The route ECO's mend moved all 23 loads that it named (1 of 15 before).
 
 Open (signoff/pending):
