@@ -24,7 +24,7 @@ Against the flow of runs/final_run.rst, this run has:
 - routing on 12 threads, and the top's detailed route ending after its
   30th pass (commit d59c211).
 
-The run was recorded at about 19:30 UTC, with the top in its route fix, so
+The run was recorded at about 20:10 UTC, with the top in its route fix, so
 it did not reach the top's later stages, the hand-off views or
 ``scripts/run_signoff``. The slice's sign-off and release runs were started
 by hand in the clone, each with its own ``--out``, while the top routed
@@ -133,7 +133,8 @@ registers stands at 391.8 ps after balancing.
 4. Top: detailed route and route fix
 ------------------------------------
 
-The detailed route ran 30 passes in 1 h 59 min on 12 threads:
+The detailed route stopped at its limit of 30 passes after 1 h 59 min on
+12 threads. Its counts, as the router reported them:
 
 ::
 
@@ -149,9 +150,15 @@ removed the wires of those five nets and routed the level again:
 ::
 
    487 386 347 42 24 24 11 11 11 11 11 11 6 6 6 6 6 5 5 5 5 5 5 4 4 4 4 2 2 2 2
+   2 2 2 2 2 2 2 2 2 2 2 2 2 2 2
 
 in its first round (the wires of the five nets at the markers removed),
-after 55 minutes.
+in 1 h 40 min, the last 19 counts at 2; the two markers left are an M2 spacing between
+``rsp_data[228]`` and the SRAM and an M6 short between ``rsp_data[45]``
+and ``return_bus_204_trunk_net``. The round runs to the router's default
+of 64 passes before the stage takes the nets within 1 um of the markers,
+so the stage was still in its first round when the run was recorded at
+20:10 UTC, and the later stages did not start.
 
 The route fix's first passes again searched the whole level, as in
 runs/final_run.rst, section 4, and its count then fell slowly at the same
