@@ -255,7 +255,7 @@ Both stay over their budgets, and routing has added 10 to 15 ps to the
 placement estimate on every top so far. The return-bus launch branch of
 546 registers reads 391.8 ps after balancing. The routed figures and the
 port window of this flow are not measured, because the run's top had no
-routed database by the end of the session (runs/closure_run.rst). Three
+routed database when the run was recorded (runs/closure_run.rst). Three
 well-founded trials on the top's tree (sections 3 and 4) have not ended
 the insertion miss; it stays in signoff/pending with the best routed
 figure of release 1.0 and this tree-stage figure.

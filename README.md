@@ -36,7 +36,7 @@ it and the slice branch is one level shorter, and routing runs on 12
 threads. `make THREADS=6 signoff` of that flow in a fresh clone
 (runs/closure_run.rst, commit d59c211) built the slice and signed it off
 (SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), but its top did
-not reach sign-off within the session: the detailed route stopped at its
+not reach sign-off before the run was recorded: the detailed route stopped at its
 limit of 30 passes with 3 violations at the west edge of the low template SRAM, and
 the route fix had brought them to 2, where its last 19 counts stood,
 when the run was recorded. So the top of the current flow has no
