@@ -17,6 +17,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # takes in the nets of the cells within a wider distance of a marker.
 set fix_distances {0.0 1.0 3.0}
 
+# Each round stops after this many router passes. Left at the router's
+# default of 64, the first round of the top in runs/closure_run.rst stood at
+# 2 violations from its 27th pass on, its passes took up to 22 minutes each
+# from the 50th, and the rounds that take in more nets never started.
+set fix_end_iter 25
+
 # ----------------------------------------------------------------------------
 # Markers and their nets
 # ----------------------------------------------------------------------------
@@ -137,6 +143,7 @@ foreach distance $fix_distances {
     pin_access
     detailed_route \
         -output_drc            $report \
+        -droute_end_iter       $fix_end_iter \
         -drc_report_iter_step  5 \
         -verbose               1
     set markers [marker_count]
