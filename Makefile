@@ -42,11 +42,13 @@ help:
 # A stamp holds the hashes of its inputs and the settings given in $(2). It is
 # rewritten only when they change, so a rule that depends on it reruns on a
 # change of content and never on a change of date alone. Paths are taken
-# relative to the checkout, so that another checkout on the same build folder
-# writes the same stamp.
+# relative to the checkout, in the settings too, so that another checkout on
+# the same build folder writes the same stamp. (With the checkout's path left
+# in a stage's IPF_SPEF, a second checkout ran the slice's route repair and
+# every stage after it again.)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(patsubst $(IPF_ROOT)/%,%,$(1)) ; printf '%s\n' $(2) ; } > $@.new
+	@{ sha256sum $(patsubst $(IPF_ROOT)/%,%,$(1)) ; printf '%s\n' $(subst $(IPF_ROOT)/,,$(2)) ; } > $@.new
 	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "inputs changed: $@" ; fi
 endef
 
