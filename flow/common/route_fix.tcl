@@ -15,12 +15,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # nets at each marker are removed and the router routes them again on their
 # global-route guides, with every other wire in place. Each later round also
 # takes in the nets of the cells within a wider distance of a marker.
-set fix_distances {0.0 1.0 3.0}
-
-# Each round stops after this many router passes. Left at the router's
-# default of 64, the first round of the top in runs/closure_run.rst stood at
-# 2 violations from its 27th pass on, its passes took up to 22 minutes each
+#
+# On the top of runs/closure_run.rst, a round with the markers' own nets
+# alone (a distance of 0) stood at 2 violations from its 27th pass to its
+# 46th, where it was stopped, at the same SRAM edge, so the rounds start at
+# 1 um. Each round stops after fix_end_iter router passes: left at the
+# router's default of 64, that round's passes took up to 22 minutes each
 # from the 50th, and the rounds that take in more nets never started.
+set fix_distances {1.0 3.0 6.0}
 set fix_end_iter 25
 
 # ----------------------------------------------------------------------------

@@ -24,10 +24,6 @@
 
 source $root/flow/common/floorplan_util.tcl
 
-# The trunks of the channel's launch registers end this far (um) west of the
-# east template SRAM's pin edge (distribute_return_bus)
-set trunk_edge_margin 2.0
-
 proc place_launch_register {} {
     global template_macro launch_register_pattern launch_register_columns \
         launch_read_pin_pattern macro_halo sram_gap launch_block_channel
@@ -345,10 +341,18 @@ proc move_load {iterm net} {
     $iterm connect $net
 }
 
-# The slice pins of a net, split at the source's x into those to the west
-# (nearest first) and those to the east (nearest first), each as x, y, iterm
-proc slice_pins_by_side {net source_x} {
-    global slice_master
+# The slice pins of a net become the end of a repeater chain. A trunk
+# repeater in the channel above the slices, halfway between the first pins
+# to the west and to the east of the source, drives one chain to the west
+# and one to the east. Standing at the source's x, the 547 trunk repeaters
+# of the return bus filled the channel under the template channel's mouth,
+# and the detailed route there still held 237 violations after 14 passes. Each repeater of a chain stands
+# over the pin of the nearest slice not yet served, drives that pin and the
+# wire to the next, and the farthest pin hangs on the last one. Each
+# repeater is sized from the wire that it drives.
+proc chain_to_slices {net name source_x window} {
+    global slice_master repeater_sizes dbu
+    lassign $window - strip_low - strip_high
     set west {}
     set east {}
     foreach iterm [$net getITerms] {
@@ -364,47 +368,18 @@ proc slice_pins_by_side {net source_x} {
     if {[llength $west] + [llength $east] != 4} {
         error "pre_place: [$net getName] reaches [expr {[llength $west] + [llength $east]}] slice pins, 4 expected"
     }
-    return [list [lsort -integer -decreasing -index 0 $west] [lsort -integer -increasing -index 0 $east]]
-}
-
-# Halfway between the first slice pin to the west and the first to the east
-proc first_pins_midpoint {net source_x} {
-    lassign [slice_pins_by_side $net $source_x] west east
-    set reach_x [lmap side [list $west $east] {expr {[llength $side] > 0 ? [lindex $side 0 0] : $source_x}}]
-    return [expr {([lindex $reach_x 0] + [lindex $reach_x 1]) / 2}]
-}
-
-# The slice pins of a net become the end of a repeater chain. A trunk
-# repeater in the channel above the slices drives one chain to the west and
-# one to the east. It stands at trunk_x where the caller gives one, else
-# halfway between the first pins to the west and to the east of the source,
-# and east of trunk_east never, where the caller gives that.
-# Standing at the source's x, the 547 trunk repeaters of the return bus
-# filled the channel under the template channel's mouth, and the detailed
-# route there still held 237 violations after 14 passes. Each repeater of a
-# chain stands over the pin of the nearest slice not yet served, drives that
-# pin and the wire to the next, and the farthest pin hangs on the last one.
-# Each repeater is sized from the wire that it drives.
-proc chain_to_slices {net name source_x window {trunk_x ""} {trunk_east ""}} {
-    global repeater_sizes dbu
-    lassign $window - strip_low - strip_high
-    lassign [slice_pins_by_side $net $source_x] west east
+    set west [lsort -integer -decreasing -index 0 $west]
+    set east [lsort -integer -increasing -index 0 $east]
 
     # Trunk repeater, sized from the span of the first pin on each side
     set trunk_y [expr {$strip_high - 270}]
     set tap_y   [expr {$strip_low + 270}]
     set reach_x [lmap side [list $west $east] {expr {[llength $side] > 0 ? [lindex $side 0 0] : $source_x}}]
-    if {$trunk_x eq ""} {
-        set trunk_x [expr {([lindex $reach_x 0] + [lindex $reach_x 1]) / 2}]
-    }
+    set trunk_x [expr {([lindex $reach_x 0] + [lindex $reach_x 1]) / 2}]
     set span    [expr {[tcl::mathfunc::max $trunk_x {*}$reach_x] - [tcl::mathfunc::min $trunk_x {*}$reach_x]}]
     set length  [expr {($span + $trunk_y - $tap_y) / double($dbu)}]
     lassign [new_repeater ${name}_trunk [repeater_for $length $repeater_sizes] $net] trunk trunk_net
-    set trunk_window $window
-    if {$trunk_east ne ""} {
-        lset trunk_window 2 $trunk_east
-    }
-    place_near $trunk $trunk_x $trunk_y $trunk_window
+    place_near $trunk $trunk_x $trunk_y $window
     set made 1
 
     foreach side [list $west $east] label {west east} {
@@ -426,46 +401,14 @@ proc chain_to_slices {net name source_x window {trunk_x ""} {trunk_east ""}} {
     return [list $made $trunk_x]
 }
 
-# The launch register's output inverter and the net that it drives
-proc launch_inverter {flop} {
-    set output [$flop findITerm QN]
-    set inverter ""
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-            set inverter [$iterm getInst]
-        }
-    }
-    if {$inverter eq ""} {
-        error "pre_place: no output inverter on [$flop getName]"
-    }
-    set net ""
-    foreach iterm [$inverter getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
-    return [list $inverter $net]
-}
-
 # The return bus: each launch register's output inverter stands beside it,
 # and the inverter's net is chained to the slices. The identification, tag
 # and valid registers are placed by the global placer near the counter
 # SRAM, so their inverters are left to it as well, with the chain's source
 # at the counter SRAM's read pins.
-#
-# The trunks of the launch registers in the template channel all stand west
-# of the east template SRAM's pin edge. Halfway between their first slice
-# pins, 272 of them stood east of that edge, under the SRAM: their launch
-# nets turned round its south-west corner, and their west chains crossed
-# back, both over the SRAM's lowest read pins. Every marker of two detailed
-# routes lay on that edge, 0.6 um either side of x = 210.6 um and at
-# y = 111 to 120 um, most of them M6 shorts between those nets and the
-# SRAM's read-data nets. The trunks keep their order and their spacing, and
-# the row of them is moved west until its east end stands
-# trunk_edge_margin um short of the edge.
 proc distribute_return_bus {} {
     global slice_master template_macro counter_macro macro_halo repeater_sizes \
-        return_bus_pattern launch_inverter_sizes trunk_edge_margin dbu
+        return_bus_pattern launch_inverter_sizes dbu
     set block [ord::get_db_block]
     set slices [find_masters_instances $slice_master]
     set strip_low  [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
@@ -481,50 +424,37 @@ proc distribute_return_bus {} {
     set counter [lindex [find_masters_instances $counter_macro] 0]
     set counter_x [[$counter getBBox] xMin]
 
-    # The launch registers in the channel, and how far west their trunks move
-    set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $return_bus_pattern]
-    set east_edge [lindex $boxes 1 1]
-    set trunk_limit [expr {$east_edge - [um $trunk_edge_margin]}]
-    set farthest ""
-    foreach name $flops {
-        set flop [$block findInst $name]
-        if {[$flop isPlaced]} {
-            lassign [$flop getLocation] x y
-            set middle [first_pins_midpoint [lindex [launch_inverter $flop] 1] [expr {$x + [[$flop getMaster] getWidth] / 2}]]
-            if {$farthest eq "" || $middle > $farthest} {
-                set farthest $middle
-            }
-        }
-    }
-    if {$farthest eq ""} {
-        error "pre_place: no return-bus launch register placed in the channel"
-    }
-    set shift [expr {max(0, $farthest - $trunk_limit)}]
-    puts [format "pre_place: channel trunks moved %.3f um west, the easternmost to x = %.3f um" \
-              [expr {$shift / double($dbu)}] [expr {($farthest - $shift) / double($dbu)}]]
-
     set chains 0
     set repeaters 0
     set beside 0
-    set east_of_edge 0
-    foreach name $flops {
-        set flop [$block findInst $name]
-        lassign [launch_inverter $flop] inverter net
+    foreach flop [$block getInsts] {
+        if {![string match $return_bus_pattern [$flop getName]]} {
+            continue
+        }
+        set output [$flop findITerm QN]
+        set inverter ""
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+                set inverter [$iterm getInst]
+            }
+        }
+        if {$inverter eq ""} {
+            error "pre_place: no output inverter on [$flop getName]"
+        }
+        set net ""
+        foreach iterm [$inverter getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
         set placed [$flop isPlaced]
         if {$placed} {
             lassign [$flop getLocation] x y
             set source_x [expr {$x + [[$flop getMaster] getWidth] / 2}]
-            set trunk_x [expr {[first_pins_midpoint $net $source_x] - $shift}]
-            set trunk_east $trunk_limit
         } else {
             set source_x $counter_x
-            set trunk_x ""
-            set trunk_east ""
         }
-        lassign [chain_to_slices $net return_bus_[incr chains] $source_x $strip $trunk_x $trunk_east] made trunk_x
-        if {$placed && [[[$block findInst return_bus_${chains}_trunk] getBBox] xMax] > $east_edge} {
-            incr east_of_edge
-        }
+        lassign [chain_to_slices $net return_bus_[incr chains] $source_x $strip] made trunk_x
         incr repeaters $made
 
         # The inverter drives the run down the channel and on to its trunk
@@ -536,9 +466,6 @@ proc distribute_return_bus {} {
         }
     }
     puts "pre_place: $chains return-bus nets chained to the slices with $repeaters repeaters, $beside output inverters beside their launch registers"
-    if {$east_of_edge > 0} {
-        error "pre_place: $east_of_edge trunks of channel launch registers stand east of the template SRAM's edge"
-    }
     return $chains
 }
 
