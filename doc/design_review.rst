@@ -281,3 +281,17 @@ below.
        run the mend moved all 23 loads that it named on ``net1206``
      - ``signoff`` electrical, final run (runs/final_run.rst, section 6)
        and closure run (runs/closure_run.rst, section 2)
+   * - DR-30
+     - The chained top's detailed route does not end clean: its last
+       markers stand on the template SRAMs' channel edges, where each edge
+       carries at least 547 chain wires besides the SRAMs' own pin nets
+       and the launch nets, over a band 8.64 um tall under the SRAMs
+     - Serious
+     - Open. Three trunk placements were routed: at each launch register's
+       x (220 violations after 16 passes), halfway between the first slice
+       pins (2 and 3 violations after 30 passes, on the low SRAM's west
+       edge) and all west of that edge (68 after 14 passes, stopped). The
+       route fix's rounds stop after 25 passes and take the nets within
+       1, 3 and 6 um of the markers. More room at the edges was not tried
+     - Router counts, runs/final_run.rst (section 9), runs/closure_run.rst
+       (section 4) and runs/trunk_trial.rst

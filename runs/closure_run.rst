@@ -208,7 +208,8 @@ that no launch net turns round that corner, while spreading them along the
 band under the high SRAM rather than stacking them at the channel's mouth:
 with every trunk at its launch register's x, an earlier run held 220
 violations after 16 passes there (runs/final_run.rst, section 9). It was
-not tried.
+tried after this record was written, in runs/trunk_trial.rst, and routed
+worse.
 
 5. Sign-off configuration
 -------------------------

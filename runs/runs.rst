@@ -411,6 +411,15 @@ The runs are listed below, one row each.
      - 0
      - 3 after detailed route
      - 1,884.2 (global route)
+   * - `Trunk trial <trunk_trial.rst>`_, 6283cc9 on the closure run's build
+     - ipf_top
+     - detailed route (stopped in pass 15)
+     - +30.1 (global route)
+     - 0.0
+     - +13.9 (global route)
+     - 0
+     - 68 after 14 passes (18 in the closure run)
+     - not read
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

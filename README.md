@@ -39,13 +39,20 @@ threads. `make THREADS=6 signoff` of that flow in a fresh clone
 not reach sign-off before the run was recorded: the detailed route stopped at its
 limit of 30 passes with 3 violations at the west edge of the low template SRAM, and
 the route fix had brought them to 2, where its last 19 counts stood,
-when the run was recorded. So the top of the current flow has no
-routed database, and its only figures below are those of its tree stage
-and of its die, marked "closure".
+when the run was recorded. A trial that moved every channel trunk west of
+that edge (runs/trunk_trial.rst, commit 6283cc9) routed worse (68
+violations after 14 passes against 18) and was taken back. The route fix
+now stops each round after 25 passes and takes the nets within 1, 3 and
+6 um of the markers. Resumed on the closure run's detailed route (commit
+95f49c1), its first round read 894 422 401 72 46 violations in its first
+five passes and was still running when this was written.
+So the top of the current flow has no routed database, and its only
+figures below are those of its tree stage and of its die, marked
+"closure".
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
-  notes and review table (DR-1 to DR-29).
+  notes and review table (DR-1 to DR-30).
 - RTL of both levels, frozen at commit bb5e3d6 (runs/rtl_freeze.rst). The
   self-checking bench of nine runs passes at both levels, with coverage
   (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 29 of
@@ -79,9 +86,10 @@ Open (signoff/pending):
 - The top of the current flow: detailed route and route fix, then route
   repair, Vt ECO, slew split, route ECO, hand-off views and sign-off.
   Both fresh-clone runs of the chained top ended their detailed route with
-  a few violations at the low template SRAM's south-west corner, which 237
-  launch nets turn on their way from the template channel to trunk
-  repeaters placed under the SRAM (runs/closure_run.rst, section 4).
+  a few violations on the low template SRAM's west edge near its south
+  end, where launch nets, trunk nets and the SRAM's read-data nets cross
+  it on M6 (runs/closure_run.rst, section 4). Three trunk placements have
+  been routed, none clean (DR-30, runs/trunk_trial.rst).
 - Margins are thin: release 1.0's slice setup +2.2 ps at SS and top hold
   +5.0 ps at FF; the current slice reads +7.3 ps and +5.4 ps.
 - The route ECO's detailed route on a DRT-1231 stop has still not run.
