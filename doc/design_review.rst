@@ -292,6 +292,9 @@ below.
        pins (2 and 3 violations after 30 passes, on the low SRAM's west
        edge) and all west of that edge (68 after 14 passes, stopped). The
        route fix's rounds stop after 25 passes and take the nets within
-       1, 3 and 6 um of the markers. More room at the edges was not tried
+       1, 3 and 6 um of the markers. More room at the edges (the band
+       raised from 8.64 um toward the specification's 10 um channel
+       limit, or M8 opened to signals between its power straps) was not
+       tried
      - Router counts, runs/final_run.rst (section 9), runs/closure_run.rst
        (section 4) and runs/trunk_trial.rst

@@ -102,7 +102,10 @@ the router then took them over the SRAM on M6 higher up its edge, where its
 write pins stand. The next step that this points to is not a trunk
 position but room: the channel edges carry at least 547 chains each way
 whatever the trunks' place, and the band under the SRAMs is 8.64 um tall.
-That was not tried.
+The specification's floorplan allows channels of up to 10 um, and the top
+routes signals up to M7, with M8 and M9 for power only; a taller band or
+M8 opened to signals between its straps would add horizontal tracks there.
+Neither was tried.
 
 The route fix was changed in the same commits: its rounds now stop after
 25 passes and take the nets within 1, 3 and 6 um of the markers
