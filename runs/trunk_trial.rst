@@ -125,6 +125,20 @@ among them, and read, pass by pass:
 
 ::
 
-   894 422 401 72 46
+   894 422 401 72 46 46 12 11 11 9 9 4 4 2 2 2 2 2 2 2 2 2 2 2 2
 
-It was still running when this record was written.
+and ended its 25 passes with 2: an M6 short between ``rsp_data[149]`` and
+``return_bus_161_trunk_net`` at (210.47, 114.62) um and an M2 spacing
+between ``rsp_data[228]`` and the low template SRAM at (210.59, 130.13) um.
+``rsp_data[228]`` stands at an M2 spacing marker against that SRAM's west
+edge in the closure run's detailed route, in its first route fix and in
+this one, at y = 111 to 134 um. Read on the closure run's routed
+database, its wire runs from its launch inverter at (206.8, 143.1) um down
+the channel and, from y = 133.4 um, 24 um down the last M3 track before the
+SRAM (x = 210.564 to 210.582 um) to its trunk at (211.5, 109.4) um, under
+the SRAM's south-west corner; the marker is the M2 jog onto that track,
+whose via ends 13 nm from the SRAM's edge. The second
+round removed the wires of 217 nets within 3 um of the two markers and
+read 2051 and 634 in its first two passes, each about 10 minutes; it was
+in its third pass at 01:15 UTC, when this record was written, and the later
+stages had not started.
