@@ -137,7 +137,7 @@ database, its wire runs from its launch inverter at (206.8, 143.1) um down
 the channel and, from y = 133.4 um, 24 um down the last M3 track before the
 SRAM (x = 210.564 to 210.582 um) to its trunk at (211.5, 109.4) um, under
 the SRAM's south-west corner; the marker is the M2 jog onto that track,
-whose via ends 13 nm from the SRAM's edge. The second
+whose M2 ends 13 nm from the SRAM's edge. The second
 round removed the wires of 217 nets within 3 um of the two markers and
 read 2051 and 634 in its first two passes, each about 10 minutes; it was
 in its third pass at 01:15 UTC, when this record was written, and the later
