@@ -139,6 +139,12 @@ SRAM (x = 210.564 to 210.582 um) to its trunk at (211.5, 109.4) um, under
 the SRAM's south-west corner; the marker is the M2 jog onto that track,
 whose M2 ends 13 nm from the SRAM's edge. The second
 round removed the wires of 217 nets within 3 um of the two markers and
-read 2051 and 634 in its first two passes, each about 10 minutes; it was
-in its third pass at 01:15 UTC, when this record was written, and the later
-stages had not started.
+read, pass by pass:
+
+::
+
+   2051 634 481 183 142 62 61 39 35 35 35 11 11 7 7 7 4 4 4
+
+It was in its 20th pass at 02:10 UTC, when this record was written, with
+the third round (6 um) still to come, and the later stages had not
+started.

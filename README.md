@@ -45,8 +45,8 @@ violations after 14 passes against 18) and was taken back. The route fix
 now stops each round after 25 passes and takes the nets within 1, 3 and
 6 um of the markers. Resumed on the closure run's detailed route (commit
 95f49c1), its first round (1 um) ended its 25 passes at 2 violations, on
-the same SRAM edge, and its second round (3 um) was in its third pass when
-this was written (runs/trunk_trial.rst, section 5).
+the same SRAM edge, and its second round (3 um) stood at 4 after 19
+passes when this was written (runs/trunk_trial.rst, section 5).
 So the top of the current flow has no routed database, and its only
 figures below are those of its tree stage and of its die, marked
 "closure".
