@@ -118,6 +118,52 @@ proc destroy_wires {nets} {
 }
 
 # ----------------------------------------------------------------------------
+# M2 kept clear of the template SRAMs' pin edges
+# ----------------------------------------------------------------------------
+
+# Every routed top so far has left an M2 spacing marker on the low template
+# SRAM's pin edge: a net that reaches the last M3 track before the SRAM
+# (x 210.564 to 210.582 um) and steps onto M2 there has its M2 end 13 nm
+# from the SRAM's M2 obstruction, against a spacing of 18 nm. The router's
+# passes move the marker from net to net but do not end it (rsp_data[228]
+# in the trunk trial's and the closure run's routes, read_data[13] and
+# read_data[106] of the SRAM in the route fix's second round). An M2
+# blockage fix_strip um wide along each template SRAM's pin edge, over its
+# whole height, takes those M2 steps away; M3 and M4 on that edge, which the
+# pins' own access uses, are left as they are. The nets whose wires stand on
+# a blockage are found by the router's first pass and routed again.
+set fix_strip 0.05
+foreach name {u_template_table.u_high.u_macro u_template_table.u_low.u_macro} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "route_fix: no template SRAM $name"
+    }
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        lappend pin_x [$pin_box xMin] [$pin_box xMax]
+    }
+    set pin_x [lsort -integer $pin_x]
+    set width [expr {round($fix_strip * $dbu)}]
+    if {[lindex $pin_x 0] == [$box xMin] && [lindex $pin_x end] < [$box xMin] + $width} {
+        set x0 [expr {[$box xMin] - $width}]
+        set x1 [$box xMin]
+    } elseif {[lindex $pin_x end] == [$box xMax] && [lindex $pin_x 0] > [$box xMax] - $width} {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + $width}]
+    } else {
+        error "route_fix: the pins of $name are not on one vertical edge"
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] $x0 [$box yMin] $x1 [$box yMax]
+    puts "route_fix: M2 blockage from [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um\
+          beside $name"
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 
