@@ -118,21 +118,27 @@ proc destroy_wires {nets} {
 }
 
 # ----------------------------------------------------------------------------
-# M2 kept clear of the template SRAMs' pin edges
+# The last M3 track before the low template SRAM
 # ----------------------------------------------------------------------------
 
 # Every routed top so far has left an M2 spacing marker on the low template
-# SRAM's pin edge: a net that reaches the last M3 track before the SRAM
-# (x 210.564 to 210.582 um) and steps onto M2 there has its M2 end 13 nm
-# from the SRAM's M2 obstruction, against a spacing of 18 nm. The router's
-# passes move the marker from net to net but do not end it (rsp_data[228]
-# in the trunk trial's and the closure run's routes, read_data[13] and
-# read_data[106] of the SRAM in the route fix's second round). An M2
-# blockage fix_strip um wide along each template SRAM's pin edge, over its
-# whole height, takes those M2 steps away; M3 and M4 on that edge, which the
-# pins' own access uses, are left as they are. The nets whose wires stand on
-# a blockage are found by the router's first pass and routed again.
-set fix_strip 0.05
+# SRAM's pin edge (x = 210.600 um). The last M3 track before that edge, at
+# x = 210.573 um (210.564 to 210.582), stands exactly the M3 spacing of
+# 18 nm from the SRAM's M3 obstruction, so the router uses it; but a V2 on
+# that track has an M2 enclosure that reaches 210.587 um, 13 nm from the
+# SRAM's M2 obstruction, against a spacing of 18 nm. The router's passes move
+# that marker from net to net without ending it (rsp_data[228] in the trunk
+# trial's and the closure run's routes, read_data[13] and read_data[106] of
+# the SRAM in the route fix's second round). An M3 blockage fix_strip um wide
+# along each template SRAM's pin edge, over its whole height, takes that one
+# track away. On the high SRAM's edge (x = 201.946 um) the nearest M3 track,
+# at 201.969 um, already stands within the spacing, so the blockage changes
+# nothing there. On the closure run's routed top one net, rsp_data[228],
+# has M3 on the blockage; the router's first pass finds it and routes it
+# again. An M2 blockage of 0.05 um tried first left the same enclosure
+# 1 nm over its edge from the next track in, at 79 violations after 8
+# passes, and was stopped.
+set fix_strip 0.03
 foreach name {u_template_table.u_high.u_macro u_template_table.u_low.u_macro} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -158,8 +164,8 @@ foreach name {u_template_table.u_high.u_macro u_template_table.u_low.u_macro} {
     } else {
         error "route_fix: the pins of $name are not on one vertical edge"
     }
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] $x0 [$box yMin] $x1 [$box yMax]
-    puts "route_fix: M2 blockage from [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um\
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M3] $x0 [$box yMin] $x1 [$box yMax]
+    puts "route_fix: M3 blockage from [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um\
           beside $name"
 }
 
