@@ -287,14 +287,34 @@ below.
        carries at least 547 chain wires besides the SRAMs' own pin nets
        and the launch nets, over a band 8.64 um tall under the SRAMs
      - Serious
-     - Open. Three trunk placements were routed: at each launch register's
-       x (220 violations after 16 passes), halfway between the first slice
-       pins (2 and 3 violations after 30 passes, on the low SRAM's west
-       edge) and all west of that edge (68 after 14 passes, stopped). The
-       route fix's rounds stop after 25 passes and take the nets within
-       1, 3 and 6 um of the markers. More room at the edges (the band
-       raised from 8.64 um toward the specification's 10 um channel
-       limit, or M8 opened to signals between its power straps) was not
-       tried
+     - Partly closed. Three trunk placements were routed: at each launch
+       register's x (220 violations after 16 passes), halfway between the
+       first slice pins (2 and 3 violations after 30 passes, on the low
+       SRAM's west edge) and all west of that edge (68 after 14 passes,
+       stopped). The route fix's rounds stop after 25 passes and take the
+       nets within 1, 3 and 6 um of the markers. With the M3 blockage of
+       DR-31, the route fix ended clean in its second round, on the
+       detailed route of the second placement; the detailed route itself
+       still ends with a few violations there. More room at the edges
+       (the band raised from 8.64 um toward the specification's 10 um
+       channel limit, or M8 opened to signals between its power straps)
+       was not tried
      - Router counts, runs/final_run.rst (section 9), runs/closure_run.rst
-       (section 4) and runs/trunk_trial.rst
+       (section 4), runs/trunk_trial.rst and runs/route_fix_blockage.rst
+   * - DR-31
+     - On the low template SRAM's pin edge (x = 210.600 um) the last M3
+       track stands exactly the M3 spacing from the SRAM, and a V2 there
+       ends its M2 13 nm from the SRAM's M2 obstruction; the router's
+       passes move that marker from net to net and never end it. The last
+       M5 track (210.588 um) gives a VIA45 whose M4 enclosure reaches
+       11 nm into the SRAM. The high SRAM's edge has neither track
+     - Serious
+     - The route fix puts a 0.03 um M3 blockage along both template SRAMs'
+       pin edges before its first round (commit ab75fac). Its rounds then
+       left no M2 marker, and its second round ended with no violation.
+       An M2 blockage tried first moved the fault one track in (stopped).
+       The VIA45 case ended in the second round without a change; a V4
+       blockage for it was started and stopped without a result, and is
+       not in the flow. The detailed route stage itself runs without the
+       blockage
+     - Router reports, runs/route_fix_blockage.rst

@@ -420,6 +420,15 @@ The runs are listed below, one row each.
      - 0
      - 68 after 14 passes (18 in the closure run)
      - not read
+   * - `Route fix blockage <route_fix_blockage.rst>`_, ab75fac on the closure run's build
+     - ipf_top
+     - route ECO (running when recorded)
+     - +15.7 (detailed route)
+     - 0.0
+     - +2.1 (route repair)
+     - 0
+     - 0 after the route fix's second round
+     - not read
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

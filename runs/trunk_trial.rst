@@ -145,6 +145,14 @@ read, pass by pass:
 
    2051 634 481 183 142 62 61 39 35 35 35 11 11 7 7 7 4 4 4
 
-It was in its 20th pass at 02:10 UTC, when this record was written, with
-the third round (6 um) still to come, and the later stages had not
-started.
+It went on to 3 3 2 2 2 2 3 in its last seven passes (the 0th to the
+25th in all) and ended with 3: M2 spacings between the low template SRAM
+and two of its own output nets, ``read_data[13]`` and ``read_data[106]``
+(at y = 121.3 and 158.1 um, both at x = 210.587 um, 13 nm from the SRAM),
+and an M6 spacing at (210.76, 155.62) um. Each round took about 85
+minutes, a third of it in its first two passes, which cross the whole top.
+The third round removed the wires of 1,116 nets within 6 um of these and
+was in its first pass at 02:40 UTC, when the run ended with the working
+time, so the later stages did not start. What this run left is the cause
+taken up in runs/route_fix_strip.rst: the M2 marker at x = 210.587 um
+moved from net to net and never ended.

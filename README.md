@@ -43,17 +43,24 @@ when the run was recorded. A trial that moved every channel trunk west of
 that edge (runs/trunk_trial.rst, commit 6283cc9) routed worse (68
 violations after 14 passes against 18) and was taken back. The route fix
 now stops each round after 25 passes and takes the nets within 1, 3 and
-6 um of the markers. Resumed on the closure run's detailed route (commit
-95f49c1), its first round (1 um) ended its 25 passes at 2 violations, on
-the same SRAM edge, and its second round (3 um) stood at 4 after 19
-passes when this was written (runs/trunk_trial.rst, section 5).
-So the top of the current flow has no routed database, and its only
-figures below are those of its tree stage and of its die, marked
-"closure".
+6 um of the markers; resumed on the closure run's detailed route (commit
+95f49c1) its rounds ended at 2 and 3 violations, always with an M2 marker
+13 nm from the low template SRAM (runs/trunk_trial.rst, section 5). Its
+cause is the last M3 track before that SRAM's pin edge, which stands
+exactly the M3 spacing from it (DR-31). With a 0.03 um M3 blockage over
+that track (commit ab75fac), the route fix ended clean in its second
+round: the first clean routed database of the chained top
+(runs/route_fix_blockage.rst). The route repair on its extraction read
+setup +15.7 ps at SS and hold +2.1 ps at FF, and the detailed route had 3
+pins over 320 ps at SS before the Vt ECO and the slew split (13 over
+290 ps, worst 334.9 ps). The route ECO, the final stage, the hand-off
+views and sign-off of that top were still running when this was written,
+so the current top has no sign-off figures; those below marked "closure"
+are of its tree stage and its die.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
-  notes and review table (DR-1 to DR-30).
+  notes and review table (DR-1 to DR-31).
 - RTL of both levels, frozen at commit bb5e3d6 (runs/rtl_freeze.rst). The
   self-checking bench of nine runs passes at both levels, with coverage
   (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 29 of
@@ -84,13 +91,14 @@ Open (signoff/pending):
   against 30 ps). The 12 ps south lead that read 19.8 ps and 21.8 ps in
   its trial is now in the flow, but no routed top of the current flow has
   been read by `scripts/check_insertion`.
-- The top of the current flow: detailed route and route fix, then route
-  repair, Vt ECO, slew split, route ECO, hand-off views and sign-off.
-  Both fresh-clone runs of the chained top ended their detailed route with
-  a few violations on the low template SRAM's west edge near its south
-  end, where launch nets, trunk nets and the SRAM's read-data nets cross
-  it on M6 (runs/closure_run.rst, section 4). Three trunk placements have
-  been routed, none clean (DR-30, runs/trunk_trial.rst).
+- The top of the current flow: its route fix ended clean
+  (runs/route_fix_blockage.rst), but its route ECO, hand-off views and
+  sign-off have not been recorded, and no fresh clone has built it
+  through. Its detailed route still ends with a few violations on the
+  low template SRAM's west edge near its south end, where launch nets,
+  trunk nets and the SRAM's read-data nets cross it on M6
+  (runs/closure_run.rst, section 4), and the route fix takes two rounds,
+  2 h 50 min at 12 threads, to end them (DR-30, DR-31).
 - Margins are thin: release 1.0's slice setup +2.2 ps at SS and top hold
   +5.0 ps at FF; the current slice reads +7.3 ps and +5.4 ps.
 - The route ECO's detailed route on a DRT-1231 stop has still not run.
