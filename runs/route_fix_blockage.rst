@@ -134,7 +134,17 @@ reached on M4 alone.
   reset repeaters and ``tready`` port buffers (34 s).
 - The slew split found 2 nets over 288 ps with their strongest driver and
   moved 2 loads of ``_01179_`` to a buffer at (208.6, 169.4) um (48 s).
-- The route ECO started at 06:42 UTC.
+- The route ECO, from 06:42 UTC: its hold repair read -1.2 ps before and
+  +3.0 ps after, it added 2 cells and resized or added 136 in all, and its
+  detailed route of 272 nets read 229 156 152 1 1 0 violations by pass.
+- The final stage (10_final) read setup +16.0 ps and hold +31.3 ps at SS,
+  setup +255.5 ps and hold +3.2 ps at FF, on the final extraction, at
+  07:33 UTC; the GDS followed at 07:35 UTC. The picture
+  ``current_top_routed.png`` beside this record is the one that make
+  wrote from this final database (``runs/ipf_top_routed.png`` in the
+  run's clone; the committed file of that name stays release 1.0's).
+- The hand-off views and ``scripts/run_signoff`` followed; sign-off of
+  the slice started at 07:44 UTC. Their results are not in this record.
 
 Slew on the detailed route, before the route repair, was read by a scratch
 script (not in the repository) on the route fix's database with the
@@ -159,6 +169,11 @@ at every input pin.
      - 13
      - 47
      - 334.9 (``place442/A``)
+   * - Final, this run (after the Vt ECO, slew split and route ECO)
+     - 0
+     - 0
+     - 39
+     - 283.8 (``_09175_/B1``)
    * - Detailed route of the first chained top (runs/final_run.rst,
        section 6)
      - 45
@@ -166,6 +181,7 @@ at every input pin.
      - 166
      - 422.6
 
-The 290 ps goal of the global route holds there, but not on the detailed
-route; the Vt ECO, the slew split and the route ECO act on these pins
-before sign-off, which has not yet read this top.
+The 290 ps goal holds at the global route and on the final extraction,
+but not on the detailed route, where the Vt ECO, the slew split and the
+route ECO act on these pins. The final row was read by the same scratch
+script on the final database and its SPEF.

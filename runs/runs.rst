@@ -422,12 +422,12 @@ The runs are listed below, one row each.
      - not read
    * - `Route fix blockage <route_fix_blockage.rst>`_, ab75fac on the closure run's build
      - ipf_top
-     - route ECO (running when recorded)
-     - +15.7 (detailed route)
+     - final (sign-off running when recorded)
+     - +16.0 (final)
      - 0.0
-     - +2.1 (route repair)
+     - +3.2 (final, FF)
      - 0
-     - 0 after the route fix's second round
+     - 0 after the route fix's second round and the route ECO
      - not read
 
 Area is the standard-cell area without taps, and the figure in parentheses

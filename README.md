@@ -53,10 +53,13 @@ round: the first clean routed database of the chained top
 (runs/route_fix_blockage.rst). The route repair on its extraction read
 setup +15.7 ps at SS and hold +2.1 ps at FF, and the detailed route had 3
 pins over 320 ps at SS before the Vt ECO and the slew split (13 over
-290 ps, worst 334.9 ps). The route ECO, the final stage, the hand-off
-views and sign-off of that top were still running when this was written,
-so the current top has no sign-off figures; those below marked "closure"
-are of its tree stage and its die.
+290 ps, worst 334.9 ps). The same run went on through the route ECO
+(0 router violations) to the final stage, which read setup +16.0 ps at SS
+and hold +3.2 ps at FF, with no pin over 290 ps at SS on the final
+extraction (worst 283.8 ps, read by a scratch script). Its hand-off views
+and sign-off were still running when this was written, so the current
+top has no sign-off figures; those below marked "closure" are of its tree
+stage and its die.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
@@ -91,9 +94,9 @@ Open (signoff/pending):
   against 30 ps). The 12 ps south lead that read 19.8 ps and 21.8 ps in
   its trial is now in the flow, but no routed top of the current flow has
   been read by `scripts/check_insertion`.
-- The top of the current flow: its route fix ended clean
-  (runs/route_fix_blockage.rst), but its route ECO, hand-off views and
-  sign-off have not been recorded, and no fresh clone has built it
+- The top of the current flow: its route fix ended clean and its final
+  stage was written (runs/route_fix_blockage.rst), but its hand-off
+  views and sign-off have not been recorded, and no fresh clone has built it
   through. Its detailed route still ends with a few violations on the
   low template SRAM's west edge near its south end, where launch nets,
   trunk nets and the SRAM's read-data nets cross it on M6
