@@ -143,8 +143,12 @@ reached on M4 alone.
   ``current_top_routed.png`` beside this record is the one that make
   wrote from this final database (``runs/ipf_top_routed.png`` in the
   run's clone; the committed file of that name stays release 1.0's).
-- The hand-off views and ``scripts/run_signoff`` followed; sign-off of
-  the slice started at 07:44 UTC. Their results are not in this record.
+- The hand-off views and ``scripts/run_signoff`` followed. Sign-off of
+  the slice (started at 07:44 UTC) read
+  ``SIGNOFF PASS ipf_slice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record``. Sign-off of the top was still
+  running at 08:25 UTC, and the own scripts after it had not started, so
+  their results are not in this record.
 
 Slew on the detailed route, before the route repair, was read by a scratch
 script (not in the repository) on the route fix's database with the
