@@ -253,7 +253,12 @@ The packet buffer is taken to abut the ingress pins and the MAC to sit
 across a channel. In the flow and sign-off both clock ports are driven by
 BUFx4_ASAP7_75t_R, and the timing models leave them undriven. The raw resets
 are bounded from the pin, port delay included, at 1,886 ps for
-``core_rst_n`` and 20 ns for ``apb_rst_n``, with no hold check.
+``core_rst_n`` and 20 ns for ``apb_rst_n``, with no hold check. The bounds
+also hold the paths on which the reset synchronizers force ``rxN_tready`` and
+``apb_pready`` low through their asynchronous set, with the output's port
+delay taken off, and flat timing checks those paths with the set arcs
+enabled. ``core_rst_n`` reaches ``apb_prdata`` and ``apb_pslverr``
+only through ``apb_clk`` registers.
 
 In the ``shift`` mode all ports have 4.5 ns in and out, with the BUFx4
 driver and 5 fF, and ``core_rst_n`` is bounded at 10 ns from the pin.

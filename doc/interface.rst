@@ -185,8 +185,10 @@ request and acknowledge handshake between the clocks and completes with
 PREADY after it has been carried out. An access to an address that is not
 listed, or a write to a read-only register, completes with PSLVERR set and
 has no effect. ``apb_pstrb`` applies to writes of the staging buffer and the
-read-write registers; a command register acts on any write whose strobes are
-not all zero. Read data is zero on writes and on errors.
+read-write registers, and the write-1-to-clear bits of ``IRQ_STATUS``; a
+command register acts on any write whose strobes are not all zero. Read data
+is zero on writes and on errors. Bits that a register does not list read as
+zero.
 
 3.2 Register map
 ----------------
@@ -223,8 +225,8 @@ The registers are listed below.
      - 0
      - Bits 7:0 tunnel, bit 8 operation (0 commit the staging buffer to the
        tunnel, 1 load the tunnel's line into the staging buffer). A write
-       carries out the operation before PREADY; a read returns the last
-       value written
+       carries out the operation before PREADY; a read returns bits 8:0 as
+       they stand
    * - 0x014
      - ``CNT_SEL``
      - RW
@@ -264,7 +266,8 @@ The registers are listed below.
      - Frames aborted by slice N
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set, and
-follows it through a two-stage synchronizer in ``apb_clk``. The counters wrap
+follows it through a two-stage synchronizer in ``apb_clk``, also while
+``apb_rst_n`` is low. The counters wrap
 at 2^32 and are cleared only by a core reset.
 
 3.3 Where requests meet
@@ -304,14 +307,23 @@ The outcome is fixed wherever two requests meet on one address or resource.
 --------------------------
 
 An access whose setup phase is at one of the first two ``apb_clk`` edges
-after ``core_rst_n`` rises, or earlier while ``core_rst_n`` is low, completes with PSLVERR set and read data zero, and has
-no effect. An access whose setup phase is at the fourth edge after the rise
-or later is served, and one at the third edge may be either. The ready flag
-behind this rule rises nine ``core_clk`` cycles after the rise at most, so
-the rule holds at the specified ``core_clk`` period and at any period up to
-1.1 ns. An access in progress when ``core_rst_n`` falls completes
-with PSLVERR set and read data zero, and a write that it carried may or may
-not have taken effect.
+after ``core_rst_n`` rises alone, or earlier while ``core_rst_n`` is low,
+completes with PSLVERR set and read data zero, and has no effect. An access
+whose setup phase is at the fourth edge after the rise or later is served,
+and one at the third edge may be either. The ready flag behind this rule rises at most nine ``core_clk`` cycles after the rise reaches
+the core reset synchronizer, and its crossing is bounded at 943 ps, so the
+rule holds while nine cycles, that bound and the reset's path from the pin fit
+within the 10 ns before the second ``apb_clk`` edge. At the specified period
+they leave 570 ps for the reset's path, and the rule holds at any period up
+to 0.98 ns, which leaves 237 ps.
+
+An access in progress when ``core_rst_n`` falls may still be served
+normally if it completes at one of the first four ``apb_clk`` edges after the
+fall. One that completes at the fifth edge or later, while ``core_rst_n`` is
+low, completes with PSLVERR set and read data zero. A write that such an
+access carried may or may not have taken effect. ``apb_prdata`` and
+``apb_pslverr`` change only at ``apb_clk`` edges, so either outcome is stable
+where PREADY is sampled.
 
 While ``apb_rst_n`` is low ``apb_pready`` is low. An access that begins in the
 first cycle after ``apb_rst_n`` rises is served, with PREADY held low until a

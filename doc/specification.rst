@@ -347,13 +347,17 @@ without contention. Edge 0 accepts the first ingress beat.
      - First egress beat transferred
 
 The budget is 8 cycles, or 9 when the request misses the grant phase, against
-the limit of 10.
+the limit of 10. An APB access that takes the grant slot (section 3.3) delays
+the grant by one cycle, two for a ``CNT_VALUE`` write, so the limit also holds
+under register traffic.
 
-A slice sustains 32 bytes per cycle, which means one 256-bit egress transfer
-every cycle while ``tx_tready`` is high and input is offered back to back. The
-bytes in a beat fall short of 32 only at the end of a packet. The next header
-follows the last payload beat of a packet directly, and the next frame follows
-the last packet of the frame ahead directly.
+With two or more contexts a slice sustains 32 bytes per cycle, which means
+one 256-bit egress transfer every cycle while ``tx_tready`` is high and input
+is offered back to back. The bytes in a beat fall short of 32 only at the end
+of a packet. The next header follows the last payload beat of a packet
+directly, and the next frame follows the last packet of the frame ahead
+directly. With one context each frame waits for its template fetch, so frames
+leave seven idle cycles apart.
 
 A 9,000-byte frame at a 1,500-byte MTU needs at most 300 egress beats (IPv6,
 or IPv4 with a 62-byte template), so an idle slice sends it within 308 cycles
@@ -379,11 +383,12 @@ synchronizer. The synchronizer output is registered once more before it
 reaches any synchronous reset or clock-gate enable, so the assertion reaches
 that logic on a timed path and every register sees it at the same edge. The
 synchronizer outputs themselves are used only at ports, to force
-``rx_tready`` and ``apb_pready`` low at once. A third synchronizer takes
-``core_rst_n`` into ``apb_clk`` and forces ``apb_pslverr`` high and
-``apb_prdata`` to zero at once, so an access that completes while the core
-is in reset reports the error without waiting for the handshake. Every other
-flip-flop has a synchronous reset or none.
+``rx_tready`` and ``apb_pready`` low at once. A plain two-stage
+synchronizer also takes ``core_rst_n`` into ``apb_clk``, where it ends an
+APB access with PSLVERR without waiting for the handshake. It acts on
+``apb_pslverr`` and ``apb_prdata`` only through ``apb_clk`` registers, so the
+two change only at ``apb_clk`` edges (interface specification, section 3.4).
+Every other flip-flop has a synchronous reset or none.
 
 Each reset must be held low for at least 100 ns, with both clocks running.
 That covers the synchronizers, the pipeline clear and the four-phase handshake
@@ -394,8 +399,8 @@ After ``core_rst_n`` rises, ``rx_tready`` stays low for at least seven
 
 A core reset alone stops all traffic. Frames in flight are lost, ``tx_tvalid``
 and ``rx_tready`` fall, and the arbiter, the statistics and every register in
-the ``core_clk`` domain return to their reset values. The template table and
-the counters are memories and keep their contents. The packet buffer's read
+the ``core_clk`` domain return to their reset values. The template table, the
+counters and the staging buffer keep their contents. The packet buffer's read
 side and the MAC's transmit side must be reset with ``core_rst_n``, so that
 the packet buffer restarts at the first beat of a frame and the MAC discards
 the packet it was receiving. APB accesses during a core reset complete with

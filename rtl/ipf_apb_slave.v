@@ -37,6 +37,7 @@ module ipf_apb_slave (
     reg         done;
     reg         error;
     reg  [31:0] read_data;
+    wire        core_up;
     wire        start;
     wire        raise;
     wire        finish_ok;
@@ -50,12 +51,13 @@ module ipf_apb_slave (
 
     // A new request waits until the acknowledge of the previous handshake,
     // or of one that a reset cut short, has fallen.
-    assign raise = start & core_ready & ~acknowledge & ~reset;
+    assign raise = start & core_up & ~acknowledge & ~reset;
 
     // The core side is in reset or has just left it: end the transfer with
     // an error, whether it has just begun or is waiting for its acknowledge.
-    assign finish_error = ~core_ready & (start | request);
-    assign finish_ok    = request & core_ready & acknowledge;
+    assign core_up      = core_ready & core_reset_sync_n;
+    assign finish_error = ~core_up & (start | request);
+    assign finish_ok    = request & core_up & acknowledge;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -89,11 +91,12 @@ module ipf_apb_slave (
         read_data <= {32{finish_ok}} & response_data;
     end
 
-    // The raw synchronizer outputs act at once. The APB reset drops PREADY,
-    // and a core reset turns a completion into an error with zero data,
-    // because the ready flag arrives here only cycles after core_rst_n falls.
+    // The APB reset drops PREADY at once. The core reset reaches PSLVERR and
+    // PRDATA only through the registers above, so both change at apb_clk
+    // edges alone; the synchronized reset ends a transfer without waiting
+    // for the ready flag, which falls only cycles after core_rst_n.
     assign pready  = done & reset_sync_n;
-    assign pslverr = error | (done & ~core_reset_sync_n);
-    assign prdata  = {32{core_reset_sync_n}} & read_data;
+    assign pslverr = error;
+    assign prdata  = read_data;
 
 endmodule

@@ -107,12 +107,13 @@ module ipf_top (
         .rst_n     (apb_rst_sync_n)
     );
 
-    // The core reset seen in apb_clk, for the APB error outputs alone
-    ipf_reset_sync u_core_reset_apb_sync (
-        .clk       (apb_clk),
-        .arst_n    (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (core_rst_apb_sync_n)
+    // The core reset seen in apb_clk, for the APB error response alone. Both
+    // of its edges are synchronized, so it acts on PSLVERR and PRDATA only
+    // through apb_clk registers.
+    ipf_sync u_core_reset_apb_sync (
+        .clk      (apb_clk),
+        .async_in (core_rst_n),
+        .sync_out (core_rst_apb_sync_n)
     );
 
     // Timed resets: every synchronous reset in the top is driven from these

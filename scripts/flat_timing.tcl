@@ -76,6 +76,11 @@ if {$top_spef ne ""} {
 
 read_sdc $::env(IPF_SDC)
 
+# The reset synchronizers force rxN_tready and apb_pready low through their
+# asynchronous set (SETN to QN), an arc that OpenSTA leaves untimed unless
+# told otherwise. It is timed here, so those paths take the SDC's bounds.
+set sta_preset_clear_arcs_enabled 1
+
 # The top SDC derates only its own typical-view SRAMs. The slices' register
 # files have a typical view too, and the slice SDC that gives them the 10%
 # derate is not read here.
@@ -119,6 +124,60 @@ foreach {check delay} {setup max hold min} {
     puts $channel "$check, worst paths"
     puts $channel [string repeat - 76]
     puts $channel $report
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous forcing paths
+# ----------------------------------------------------------------------------
+
+# Each raw reset must reach the outputs that it forces on a timed path within
+# its bound, and the core reset must reach no APB read data or error output
+# except through apb_clk registers.
+proc forcing_paths {from to} {
+    find_timing_paths -from [get_ports $from] -to $to -path_delay max -unconstrained \
+        -group_path_count 1 -endpoint_path_count 1
+}
+
+set forced [concat [lmap slice {0 1 2 3} {list core_rst_n rx${slice}_tready}] {{apb_rst_n apb_pready}}]
+foreach pair $forced {
+    lassign $pair from to
+    set ends [forcing_paths $from [get_ports $to]]
+    if {![llength $ends]} {
+        puts [format "FAIL %-6s force %-3s no path from %s to %s" $mode $corner $from $to]
+        incr failures
+        continue
+    }
+    set path_end [lindex $ends 0]
+    if {[$path_end is_unconstrained]} {
+        puts [format "FAIL %-6s force %-3s %s -> %s is unconstrained" $mode $corner $from $to]
+        incr failures
+        continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+    set ok [expr {$slack >= 0}]
+    if {!$ok} {
+        incr failures
+    }
+    puts [format "%-4s %-6s force %-3s %8.1f ps  %s -> %s, arrival %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] \
+        $mode $corner $slack $from $to $arrival]
+    sta::with_output_to_variable report [list report_checks -from [get_ports $from] -to [get_ports $to] \
+        -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1]
+    puts $channel ""
+    puts $channel [string repeat - 76]
+    puts $channel "forcing path $from -> $to"
+    puts $channel [string repeat - 76]
+    puts $channel $report
+}
+
+set apb_response [get_ports {apb_prdata[*] apb_pslverr}]
+set ends [forcing_paths core_rst_n $apb_response]
+if {[llength $ends]} {
+    incr failures
+    puts [format "FAIL %-6s force %-3s core_rst_n reaches %s without an apb_clk register" $mode $corner \
+        [get_full_name [[lindex $ends 0] pin]]]
+} else {
+    puts [format "PASS %-6s force %-3s no path from core_rst_n to apb_prdata or apb_pslverr" $mode $corner]
 }
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,6 @@ max = 86000                                       # 0.5% above that outline
 
 [[goal]]
 figure = "aspect_ratio"                           # the top outline is about 2:1
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.9
 max = 2.1

@@ -63,9 +63,15 @@ reason = "response held while the acknowledge is up; captured on the synchronize
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_apb_sync.u_stage1", "u_core_reset_apb_sync.u_stage2", "u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
+to     = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
 modes  = ["func"]
-reason = "raw core reset into the top's two reset synchronizers"
+reason = "raw core reset into the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_apb_sync.u_stage1"]
+reason = "raw core reset, both edges synchronized in apb_clk for the APB error response"
 
 [[crossing]]
 scheme = "reset"
@@ -92,18 +98,6 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for SDFH and stitched after placement"
-
-# Outline: stands in for the locked goal aspect_ratio, written as
-# width_um / height_um. The command measures the die as die_width_um and
-# die_height_um, and judges the locked goals before the project's own, so
-# goals of the names width_um and height_um defined here were computed but
-# not seen by the locked formula (tried on the top's clock-tree database).
-# This goal holds the same bounds on the figures that the command measures.
-[[goal]]
-figure = "die_aspect_ratio"
-value  = "die_width_um / die_height_um"
-min    = 1.9
-max    = 2.1
 
 # Faults of the project's own checks
 [[fault]]

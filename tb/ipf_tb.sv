@@ -1834,15 +1834,15 @@ module ipf_tb;
         what = $sformatf("core reset falling %0d cycle(s) after the setup edge of an APB %s (fall at %0t, done at %0t)",
                          k, write ? "write" : "read", fall, done);
 
-        // An access whose last cycle had begun when the reset fell may still be served
+        // An access that completes at one of the first four apb_clk edges after the fall may still be served
         if (done <= fall) begin
             if (error || (!write && rdata !== ID_VALUE)) begin
                 fail($sformatf("%s: done before the reset, PSLVERR %0b, PRDATA %08h", what, error, rdata));
             end
-        end else if (done > fall + APB_PERIOD_NS * 1ns) begin
+        end else if (done > fall + 4 * APB_PERIOD_NS * 1ns) begin
             if (!error || rdata !== 0) fail($sformatf("%s: PSLVERR %0b, PRDATA %08h", what, error, rdata));
         end else if (!error && !write && rdata !== ID_VALUE) begin
-            fail($sformatf("%s: served in its last cycle with PRDATA %08h", what, rdata));
+            fail($sformatf("%s: served within four edges of the fall with PRDATA %08h", what, rdata));
         end else if (error && rdata !== 0) begin
             fail($sformatf("%s: PSLVERR with PRDATA %08h", what, rdata));
         end

@@ -117,7 +117,8 @@ set_output_delay {*}$core -min   0 [get_ports scan_out[*]]
 # core_rst_n asserts asynchronously. It reaches the synchronizer's set pins
 # and, through the synchronizer's asynchronous set, rx_tready. Its paths get a
 # bound of two core cycles from the pin in place of a single-cycle check, and
-# no hold check. The bound includes the port delays, which leaves 880 ps from
-# core_rst_n to rx_tready.
+# no hold check. The path to rx_tready passes the set arc, which OpenSTA
+# leaves untimed by default; the top's flat timing enables it and holds the
+# whole path from the top's pin to the bound.
 set_max_delay 1886 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -157,7 +157,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Both resets assert asynchronously and release through synchronizers, so
 # their paths are bounded by two cycles of their own clock from the pin, port
-# delays included, and have no hold check.
+# delays included, and have no hold check. The bound also covers the paths on
+# which a synchronizer's asynchronous set forces rxN_tready (core_rst_n) or
+# apb_pready (apb_rst_n) low. OpenSTA times that arc only with its preset and
+# clear arcs enabled, so scripts/flat_timing enables them and checks those
+# paths.
 set_max_delay 1886 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports apb_rst_n]
