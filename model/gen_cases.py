@@ -26,7 +26,8 @@ CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 #            commits, counters, four slices' frames, groups (first, count);
 #            background and live commits ([15:0] first, [31:16] count)
 # Frame      tuser; [15:0] key, [17:16] kind, [20] grant-order identification,
-#            [21] IPv4; [15:0] beats, [31:16] tkeep error beat; last tkeep;
+#            [21] IPv4, [28:24] egress beats left at which the bench holds
+#            tx_tready; [15:0] beats, [31:16] tkeep error beat; last tkeep;
 #            error tkeep; first packet; packets; header word; [7:0] H, [15:8] E,
 #            [23:16] I, [31:24] identification byte; [7:0] its bytes, then the
 #            positions of fields A, B and C; group; identification; switch byte
@@ -192,6 +193,7 @@ class Frame:
         self.ingress = ingress
         self.group = group
         self.switch = None
+        self.hold = 0
         self.identification = 0
         self.outcome = None
         self.version = 0
@@ -483,6 +485,8 @@ class Run:
             flags = frame.key | (frame.kind << 16)
             flags |= int(frame.group is not None) << 20
             flags |= int(frame.version == 4 and bool(packets)) << 21
+            assert 0 <= frame.hold < 32
+            flags |= frame.hold << 24
             first_packet = len(packet_rows) - len(packets)
             header_length = len(packets[0].header) if packets else 0
             encoded_frames.append([
@@ -850,6 +854,59 @@ def run_errors():
             good = 0 if i == len(reasons) - 1 else own.randrange(1, 2 * model.BEAT_BYTES)
             run.frame(held, s, tunnel, length, Ingress.early(length, good))
             run.frame(held, s, own.choice((v4, v6)), own.randrange(200, 3000))
+
+    # Egress held while a frame still has 5 to 16 beats to send, with a
+    # dropped frame right behind it and a frame that sends behind that.
+    # The bench releases each group from an idle slice and holds tx_tready
+    # once the first frame has its hold count of beats left.
+    behind_drop = run.phase()
+    own = random.Random(run.seed + 2000)
+    ahead, behind, cut, wide = {}, {}, {}, {}
+    for s in range(4):
+        ahead[s], behind[s], cut[s], wide[s] = next(tunnels), next(tunnels), next(tunnels), next(tunnels)
+        behind_drop.commits.append((ahead[s], ipv4_template(own, 9000)))
+        behind_drop.commits.append((behind[s], ipv4_template(own, 9000)))
+        behind_drop.commits.append((cut[s], ipv4_template(own, 1500, ihl=5)))
+        behind_drop.commits.append((wide[s], ipv6_template(own, 9000)))
+    no_parse, dont_fragment = drop_tunnels[4], drop_tunnels[10]
+    drops = [
+        (847, 14, no_parse, 304, None),
+        (847, 5, no_parse, 304, None),
+        (847, 16, dont_fragment, 3000, None),
+        (900, 8, None, 0, Ingress(1, 0x1)),
+        (1000, 11, no_parse, 9000, Ingress.early(9000, 40)),
+        (760, 12, dont_fragment, 1600, None),
+        (1200, 6, no_parse, 64, None),
+        (847, 9, None, 0, Ingress(1, 0x1)),
+    ]
+    for i, (length, hold, tunnel, dropped, ingress) in enumerate(drops):
+        s = i % 4
+        run.frame(behind_drop, s, ahead[s], length).hold = hold
+        run.frame(behind_drop, s, ahead[s] if tunnel is None else tunnel, dropped, ingress)
+        run.frame(behind_drop, s, behind[s], 100)
+
+    # Egress held while a frame cut short still has at most 16 beats to
+    # send, with the frame behind it offered right behind its tlast. The
+    # cut is an early tlast, or a tkeep that breaks a middle or a last beat.
+    behind_cut = run.phase()
+
+    # Every cut tunnel has IHL 5, so they share one fragment payload
+    payload = model.fragment_payload(model.parse_template(dict(behind_drop.commits)[cut[0]]))
+    cuts = [
+        ("ahead", 2899, 16, Ingress.early(2899, 862)),
+        ("ahead", 2899, 12, Ingress(28, model.FULL_KEEP, 26, 0x7FFFFFFF)),
+        ("ahead", 2899, 9, Ingress(27, 0x00FF00FF)),
+        ("cut", 2899, 14, Ingress.early(2899, 862)),
+        ("wide", 2000, 6, Ingress.early(2000, 700)),
+        ("cut", 4000, 10, Ingress.early(4000, payload)),
+        ("cut", 2899, 16, Ingress(32, model.FULL_KEEP, 30, 0xFFFF0000)),
+        ("ahead", 2899, 4, Ingress.early(2899, 862)),
+    ]
+    tunnel_sets = {"ahead": ahead, "cut": cut, "wide": wide}
+    for i, (kind, length, hold, ingress) in enumerate(cuts):
+        s = i % 4
+        run.frame(behind_cut, s, tunnel_sets[kind][s], length, ingress).hold = hold
+        run.frame(behind_cut, s, behind[s], 200)
     return run
 
 
@@ -986,6 +1043,15 @@ def run_resets():
 
     # Test mode
     traffic(run.phase(gap=10, stall=10), 6, 4000)
+
+    # Frames on slice 0 ahead of each read of FRAMES_0 that a core reset
+    # meets. The bench sends them again after every reset.
+    counted = run.phase(victim=True)
+    own = random.Random(run.seed + 1000)
+    tunnel = own.choice([t for t in range(256) if t not in tunnels])
+    counted.commits.append((tunnel, ipv4_template(own, 1500, tags=[], ihl=5)))
+    for _ in range(5):
+        run.frame(counted, 0, tunnel, own.randrange(64, 400))
     return run
 
 

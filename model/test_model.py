@@ -322,6 +322,51 @@ def test_dropped_frames_ending_early_between_senders():
         assert not frames[0].outcome.dropped and not frames[-1].outcome.dropped
 
 
+def test_frames_held_ahead_of_a_drop():
+    phase = resolved(gen_cases.run_errors).phases[3]
+    reasons, holds = set(), set()
+    for frames in phase.frames:
+        assert len(frames) % 3 == 0
+        for ahead, dropped, behind in zip(frames[0::3], frames[1::3], frames[2::3]):
+            assert 5 <= ahead.hold <= 16
+            assert ahead.outcome.packets and not ahead.outcome.aborted
+            assert sum(model.egress_beats(p) for p in ahead.outcome.packets) > ahead.hold + 8
+            assert dropped.outcome.dropped and dropped.hold == 0
+            assert behind.outcome.packets and not behind.outcome.aborted and behind.hold == 0
+            reasons.add(dropped.outcome.reason)
+            holds.add(ahead.hold)
+    assert reasons == {"ihl", "dont_fragment", "empty"}
+    assert min(holds) == 5 and max(holds) == 16
+
+
+def test_frames_held_with_a_cut():
+    phase = resolved(gen_cases.run_errors).phases[4]
+    cuts = set()
+    for frames in phase.frames:
+        assert len(frames) % 2 == 0
+        for ahead, behind in zip(frames[0::2], frames[1::2]):
+            assert 1 <= ahead.hold <= 16
+            assert ahead.outcome.reason == "early" and ahead.outcome.packets[-1].abort
+            assert sum(model.egress_beats(p) for p in ahead.outcome.packets) > 16
+            keeps = ahead.ingress.keeps()
+            if ahead.ingress.error_beat is not None:
+                assert ahead.ingress.error_beat == len(keeps) - 2
+                cuts.add("middle")
+            elif not model.keep_contiguous(keeps[-1]):
+                cuts.add("last")
+            else:
+                cuts.add("tlast")
+            assert behind.outcome.packets and not behind.outcome.aborted and behind.hold == 0
+    assert cuts == {"tlast", "middle", "last"}
+
+
+def test_frames_counted_ahead_of_a_read():
+    counted = resolved(gen_cases.run_resets).phases[-1]
+    assert counted.frames[0] and not any(counted.frames[1:])
+    for frame in counted.frames[0]:
+        assert len(frame.outcome.packets) == 1 and not frame.outcome.aborted
+
+
 def test_busy_arbiter_trains():
     run = resolved(gen_cases.run_jumbo)
     for train, phase in enumerate(run.phases[1:]):

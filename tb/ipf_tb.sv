@@ -63,6 +63,9 @@ module ipf_tb;
     localparam int    JUMBO_CYCLES     = 316;
     localparam int    HOLD_CYCLES      = 10;
     localparam int    DROP_WAIT_CYCLES = 26;
+    localparam int    CUT_EDGES        = 2;
+    localparam int    SETTLE_CYCLES    = 8;
+    localparam int    READ_RESET_EDGES = 5;
 
     // ------------------------------------------------------------------------
     // Clocks, resets and ports
@@ -223,6 +226,11 @@ module ipf_tb;
     int          drop_count  [4];
     longint      drop_worst;
 
+    // Egress held near a frame's end
+    int          held_frame  [4];
+    bit          held_on     [4];
+    longint      held_since  [4];
+
     // Packet-buffer drivers
     int          drive_next  [4];
     int          drive_stop  [4];
@@ -241,8 +249,11 @@ module ipf_tb;
 
     // Per-frame times and identifications
     longint      in_first  [MAX_FRAMES];
+    longint      in_cut    [MAX_FRAMES];
+    longint      in_last   [MAX_FRAMES];
     longint      out_first [MAX_FRAMES];
     longint      out_last  [MAX_FRAMES];
+    longint      out_admit [MAX_FRAMES];
     logic [31:0] frame_seen_id [MAX_FRAMES];
     int          frame_sent_beats [MAX_FRAMES];
     int          frame_seen_switch [MAX_FRAMES];
@@ -264,6 +275,9 @@ module ipf_tb;
 
     // APB results
     realtime     apb_reset_fall;
+    realtime     apb_rise_time;
+    realtime     apb_change_seen;
+    longint      apb_edges;
     int          apb_wait_last;
     longint      apb_start_cycle;
     longint      apb_done_cycle;
@@ -327,6 +341,7 @@ module ipf_tb;
     function automatic int frame_kind(int f);         return bits(frame_word(f, 1), 16, 2);  endfunction
     function automatic bit frame_free(int f);         return bits(frame_word(f, 1), 20, 1) != 0; endfunction
     function automatic bit frame_ipv4(int f);         return bits(frame_word(f, 1), 21, 1) != 0; endfunction
+    function automatic int frame_hold(int f);         return bits(frame_word(f, 1), 24, 5);  endfunction
     function automatic int frame_beats(int f);        return bits(frame_word(f, 2), 0, 16);  endfunction
     function automatic int frame_error_beat(int f);   return bits(frame_word(f, 2), 16, 16); endfunction
     function automatic int frame_first_packet(int f); return int'(frame_word(f, 5));         endfunction
@@ -393,6 +408,18 @@ module ipf_tb;
     // A dropped frame whose tlast comes before L bytes
     function automatic bit early_drop(int f);
         return frame_kind(f) == KIND_DROPPED && frame_beats(f) < (frame_length(f) + 31) / 32;
+    endfunction
+
+    // Beat where a frame's good bytes end
+    function automatic int cut_beat(int f);
+        return (frame_error_beat(f) < frame_beats(f)) ? frame_error_beat(f) : frame_beats(f) - 1;
+    endfunction
+
+    function automatic int frame_behind(int f);
+        int behind;
+        behind = f + 1;
+        while (behind < frame_total - 1 && frame_packets(behind) == 0) behind++;
+        return behind;
     endfunction
 
     function automatic bit between_senders(int f);
@@ -488,9 +515,13 @@ module ipf_tb;
 
     initial begin : apb_clock
         apb_clk = 0;
+        apb_edges = 0;
+        apb_rise_time = 0;
         apb_phase_ns = 1.0 + $urandom_range(0, 8000) / 1000.0;
         #(apb_phase_ns * 1ns);
         forever begin
+            apb_rise_time = $realtime;
+            apb_edges++;
             apb_clk = 1;
             #(APB_PERIOD_NS / 2.0 * 1ns);
             apb_clk = 0;
@@ -553,7 +584,9 @@ module ipf_tb;
                 if (drive_frame[s] == hold_frame[s]) hold_taken[s] = 1;
                 drive_ahead[s] = drive_frame[s];
             end
+            if (drive_beat[s] == cut_beat(drive_frame[s])) in_cut[drive_frame[s]] = cycle;
             if (rx_tlast[s]) begin
+                in_last[drive_frame[s]] = cycle;
                 drive_busy[s] = 0;
             end else begin
                 drive_beat[s]++;
@@ -730,6 +763,7 @@ module ipf_tb;
         end
 
         frame_sent_beats[f]++;
+        if (frame_egress_beats(f) - frame_sent_beats[f] == ADMIT_BEATS) out_admit[f] = cycle;
         if (beat == 0 && index == 0) out_first[f] = cycle;
         if (!last) begin
             board_beat[s]++;
@@ -812,6 +846,78 @@ module ipf_tb;
         end
     endtask
 
+    // Latest edge that may take the frame behind a held frame, or -1 while
+    // that depends on beats not yet taken. Behind a dropped frame it is the
+    // template fetch and the admission after the drop's first beat. Behind a
+    // cut it is the admission from the second edge after the cutting beat,
+    // or from the frame's 16th beat from the end if that leaves later.
+    function automatic longint held_bound(int ahead, output string basis);
+        int     behind;
+        int     dropped;
+        longint first;
+        longint offered;
+        longint near;
+        behind = frame_behind(ahead);
+        dropped = behind - 1;
+        if (dropped > ahead) begin
+            if (in_first[dropped] == 0 || in_last[dropped] == 0) return -1;
+            first = in_first[dropped] + DROP_WAIT_CYCLES;
+            offered = in_last[dropped] + 1 + HOLD_CYCLES;
+            basis = (first >= offered)
+                ? $sformatf("%0d cycles after the first beat of dropped frame %0d at cycle %0d", DROP_WAIT_CYCLES, dropped, in_first[dropped])
+                : $sformatf("%0d cycles after the tlast of dropped frame %0d at cycle %0d", HOLD_CYCLES + 1, dropped, in_last[dropped]);
+            return (first >= offered) ? first : offered;
+        end
+
+        if (in_last[ahead] == 0 || (frame_egress_beats(ahead) > ADMIT_BEATS && out_admit[ahead] == 0)) return -1;
+        first = in_cut[ahead] + CUT_EDGES + HOLD_CYCLES;
+        offered = in_last[ahead] + 1 + HOLD_CYCLES;
+        near = out_admit[ahead] + 1 + HOLD_CYCLES;
+        if (first >= offered && first >= near) begin
+            basis = $sformatf("%0d cycles after the edge that took beat %0d of frame %0d, where its good bytes end, at cycle %0d",
+                              CUT_EDGES + HOLD_CYCLES, cut_beat(ahead), ahead, in_cut[ahead]);
+            return first;
+        end
+        if (offered >= near) begin
+            basis = $sformatf("%0d cycles after the tlast of frame %0d at cycle %0d", HOLD_CYCLES + 1, ahead, in_last[ahead]);
+            return offered;
+        end
+        basis = $sformatf("%0d cycles after frame %0d was left with %0d egress beats at cycle %0d",
+                          HOLD_CYCLES + 1, ahead, ADMIT_BEATS, out_admit[ahead]);
+        return near;
+    endfunction
+
+    // Egress held once the frame ahead has its hold count of beats left,
+    // until the frame behind it is taken
+    task automatic hold_ahead(int s, int f);
+        if (held_frame[s] != f || held_on[s] || drive_ahead[s] == frame_behind(f)) return;
+        if (frame_egress_beats(f) - frame_sent_beats[f] != frame_hold(f)) return;
+        held_on[s] = 1;
+        held_since[s] = cycle;
+        tx_tready[s] <= 0;
+    endtask
+
+    task automatic keep_held(int s);
+        int     ahead;
+        int     behind;
+        longint bound;
+        string  basis;
+        ahead = held_frame[s];
+        behind = frame_behind(ahead);
+        if (drive_ahead[s] == behind) begin
+            held_on[s] = 0;
+            return;
+        end
+
+        tx_tready[s] <= 0;
+        bound = held_bound(ahead, basis);
+        if (bound >= 0 && cycle >= bound) begin
+            fail($sformatf("slice %0d: frame %0d not taken by cycle %0d (%0d from the first beat of frame %0d), %s, egress held since cycle %0d with %0d beats of frame %0d left",
+                           s, behind, bound, bound - in_first[ahead], ahead, basis, held_since[s], frame_hold(ahead), ahead));
+            held_on[s] = 0;
+        end
+    endtask
+
     task automatic receive_slice(int s);
         bit taken;
         int f;
@@ -819,11 +925,13 @@ module ipf_tb;
         tx_tready[s] <= core_rst_n && !stall_hold[s] && ($urandom_range(0, 99) >= stall_percent);
         if (hold_cycles[s] > 0) release_hold(s);
         if (drop_held[s]) keep_drop_hold(s);
+        if (held_on[s]) keep_held(s);
 
         // The MAC's transmit side is reset with the core and drops a partial packet
         if (!core_rst_n) begin
             hold_cycles[s] = 0;
             drop_held[s] = 0;
+            held_on[s] = 0;
             board_beat[s] = 0;
             board_packet[s] = 0;
             board_frame[s] = board_end[s];
@@ -850,6 +958,7 @@ module ipf_tb;
         check_beat(s);
         hold_at_admission(s);
         hold_behind_drop(s, f);
+        hold_ahead(s, f);
     endtask
 
     task automatic check_slice_ports(int s);
@@ -877,6 +986,15 @@ module ipf_tb;
     end
 
     always @(negedge apb_rst_n) apb_reset_fall = $realtime;
+
+    // PRDATA and PSLVERR change only in the time step of a rising apb_clk edge
+    always @(apb_prdata or apb_pslverr) begin
+        if (checks_on && $realtime != apb_rise_time && $realtime != apb_change_seen) begin
+            apb_change_seen = $realtime;
+            fail($sformatf("apb_prdata or apb_pslverr changed %0d ps after the apb_clk edge at %0t, PRDATA %08h, PSLVERR %0b, core_rst_n %0b",
+                           longint'(($realtime - apb_rise_time) * 1000.0), apb_rise_time, apb_prdata, apb_pslverr, core_rst_n));
+        end
+    end
 
     always @(posedge apb_clk) begin
         if (checks_on) begin
@@ -1493,6 +1611,54 @@ module ipf_tb;
         run_phase(2, "shared tunnel");
     endtask
 
+    // Each frame with a hold count starts a group that runs up to the next
+    // such frame. Groups are released one at a time from an idle slice.
+    task automatic run_held(int p, string when);
+        int     first;
+        int     next;
+        int     stop;
+        int     behind;
+        int     cases_held;
+        longint bound;
+        longint start;
+        string  basis;
+
+        phase_program(p);
+        phase_start(p, 4'hF, 1);
+        cases_held = 0;
+        for (int s = 0; s < 4; s++) begin
+            first = phase_first(p, s);
+            stop = first + phase_count(p, s);
+            while (first < stop) begin
+                next = first + 1;
+                while (next < stop && frame_hold(next) == 0) next++;
+                @(negedge core_clk);
+                held_frame[s] = (frame_hold(first) != 0) ? first : -1;
+                held_since[s] = 0;
+                board_end[s] = next;
+                drive_stop[s] = next;
+                board_skip(s);
+                wait_idle(4'(1 << s), phase_limit(p), $sformatf("%s, frame %0d", when, first));
+
+                if (held_frame[s] >= 0) begin
+                    behind = frame_behind(first);
+                    bound = held_bound(first, basis);
+                    start = in_first[first];
+                    if (held_since[s] != 0) cases_held++;
+                    $display("ipf_tb: slice %0d frame %0d: %s, frame %0d taken at cycle %0d, bound %0d (cycles from the first beat of frame %0d)",
+                             s, first, (held_since[s] != 0) ? $sformatf("egress held at %0d beats left from cycle %0d", frame_hold(first), held_since[s] - start)
+                                                            : "frame behind taken before the hold",
+                             behind, in_first[behind] - start, bound - start, first);
+                end
+                held_frame[s] = -1;
+                repeat (SETTLE_CYCLES) @(posedge core_clk);
+                first = next;
+            end
+        end
+        phase_finish(p, when);
+        $display("ipf_tb: %s done at %0t, cycle %0d, %0d groups held", when, $time, cycle, cases_held);
+    endtask
+
     task automatic test_errors();
         int expected;
         int held;
@@ -1513,6 +1679,10 @@ module ipf_tb;
         $display("ipf_tb: egress held behind %0d, %0d, %0d and %0d dropped frames on slices 0 to 3, frame behind taken at most %0d cycles after the drop's first beat",
                  drop_count[0], drop_count[1], drop_count[2], drop_count[3], drop_worst);
         if (expected == 0 || held != expected) fail($sformatf("egress held behind %0d dropped frames, expected %0d", held, expected));
+
+        // Egress held ahead of a drop or a cut
+        run_held(3, "frames behind a drop, egress held");
+        run_held(4, "frames behind a cut, egress held");
         check_interrupts();
     endtask
 
@@ -1850,6 +2020,104 @@ module ipf_tb;
         reg_expect(REG_IRQ_ENABLE, 0, 32'hFF);
     endtask
 
+    // Frames on slice 0 that FRAMES_0 counts, sent again after every core reset
+    task automatic send_counted(int p, output logic [31:0] count);
+        for (int f = phase_first(p, 0); f < phase_first(p, 0) + phase_count(p, 0); f++) frame_sent_beats[f] = 0;
+        phase_counters(p);
+        phase_start(p, 4'b0001);
+        wait_idle(4'b0001, phase_limit(p), "frames ahead of a FRAMES_0 read");
+        expect_frames[0] += longint'(phase_count(p, 0));
+        count = 32'(expect_frames[0]);
+    endtask
+
+    // Core reset falling before_ps ahead of the apb_clk edge that comes the
+    // given number of cycles after the edge that samples PREADY. Later
+    // edges are found once PREADY is high, earlier ones from the length of
+    // the read before, and the read starts late enough for a fall before
+    // its setup edge. A fall that would meet a core_clk edge is not made,
+    // and placed is then low.
+    task automatic reset_near_read_end(int p, int cycles, int before_ps, output bit placed);
+        logic [31:0] expected;
+        logic [31:0] rdata;
+        bit          error;
+        bit          interrupted;
+        bit          low_at_done;
+        int          reach;
+        int          lead;
+        int          edges;
+        longint      fall_edges;
+        longint      done_edges;
+        realtime     setup;
+        realtime     at;
+        realtime     fall;
+        realtime     done;
+        string       what;
+
+        send_counted(p, expected);
+        reg_expect(REG_FRAMES, expected);
+        reach = apb_wait_last + 1;
+        lead = (reach + cycles < 1) ? 1 - reach - cycles : 0;
+
+        @(posedge apb_clk);
+        #(1ns);
+        setup = apb_rise_time + (1 + lead) * APB_PERIOD_NS * 1ns;
+        placed = 1;
+        fall = 0;
+        fall_edges = 0;
+        fork
+            begin
+                repeat (lead) @(posedge apb_clk);
+                apb_access(0, REG_FRAMES, 0, 0, rdata, error, interrupted);
+                done = $realtime;
+                done_edges = apb_edges;
+                low_at_done = !core_rst_n;
+            end
+            begin
+                if (cycles < 0) begin
+                    at = setup + (reach + cycles) * APB_PERIOD_NS * 1ns - before_ps * 1ps;
+                    if (at > $realtime) #(at - $realtime);
+                    async_moment();
+                end else begin
+                    do begin
+                        @(posedge apb_clk);
+                        #(100ps);
+                    end while (apb_pready !== 1'b1);
+                    at = apb_rise_time + (1 + cycles) * APB_PERIOD_NS * 1ns - before_ps * 1ps;
+                    #(at - $realtime);
+                    placed = !near_edge(longint'($realtime / 1ps));
+                end
+                if (placed) begin
+                    fall = $realtime;
+                    fall_edges = apb_edges;
+                    core_rst_n = 0;
+                    #(RESET_NS * 1ns);
+                    core_rst_n = 1;
+                end
+            end
+        join
+
+        what = placed ? $sformatf("read of FRAMES_0 done at %0t, core_rst_n falling at %0t", done, fall)
+                      : $sformatf("read of FRAMES_0 done at %0t", done);
+        edges = int'(done_edges - fall_edges);
+        if (!placed || done < fall) begin
+            if (error || rdata !== expected) fail($sformatf("%s: PSLVERR %0b, PRDATA %08h before the fall, expected %08h", what, error, rdata, expected));
+        end else if (edges >= READ_RESET_EDGES && low_at_done) begin
+            if (!error || rdata !== 0) begin
+                fail($sformatf("%s: PSLVERR %0b, PRDATA %08h at apb_clk edge %0d after the fall, expected PSLVERR with zero data",
+                               what, error, rdata, edges));
+            end
+        end else if (error ? rdata !== 0 : rdata !== expected) begin
+            fail($sformatf("%s: PSLVERR %0b, PRDATA %08h at apb_clk edge %0d after the fall, expected %08h or PSLVERR with zero data",
+                           what, error, rdata, edges, expected));
+        end
+        if (!placed) return;
+
+        $display("ipf_tb: core reset %0d ps before edge %0d of a FRAMES_0 read, counted from the edge that samples PREADY: %s, PSLVERR %0b, PRDATA %08h",
+                 before_ps, cycles, (done < fall) ? "done before the fall" : $sformatf("done at edge %0d after the fall", edges), error, rdata);
+        clear_expectations();
+        settle_after_reset();
+    endtask
+
     // Core reset released apb_ps after an apb_clk edge and 60 to 200 ps after
     // or before a core_clk edge. Each apb_clk period moves the release against
     // core_clk by 10 ns modulo the core_clk period, so a few edges find one.
@@ -1960,6 +2228,9 @@ module ipf_tb;
 
     task automatic test_resets();
         int          reset_offsets [3];
+        int          near_offsets [2];
+        int          attempts;
+        bit          placed;
         int          release_phases [20];
         int          served;
         int          measured;
@@ -2021,6 +2292,22 @@ module ipf_tb;
             end
         end
         $display("ipf_tb: core reset in each of %0d cycles of an access done at %0t", measured, $time);
+
+        // Core reset near the end of a read of a statistics counter
+        near_offsets = '{200, 4700};
+        phase_commits(7);
+        for (int cycles = -8; cycles <= 2; cycles++) begin
+            foreach (near_offsets[i]) begin
+                attempts = 0;
+                do begin
+                    reset_near_read_end(7, cycles, near_offsets[i], placed);
+                    attempts++;
+                end while (!placed && attempts < 10);
+                if (!placed) fail($sformatf("no FRAMES_0 read let core_rst_n fall %0d ps before its edge %0d clear of core_clk", near_offsets[i], cycles));
+            end
+        end
+        check_reset_values("after resets near the end of a read");
+        $display("ipf_tb: core reset near the end of a FRAMES_0 read done at %0t", $time);
 
         // First accesses after the core reset ends, at fixed phases of its release against both clocks
         release_phases = '{100, 250, 450, 1000, 1600, 2200, 2800, 3400, 4000, 4600,
@@ -2091,6 +2378,7 @@ module ipf_tb;
         hold_probe = 0;
         drop_probe = 0;
         drop_worst = 0;
+        apb_change_seen = 0;
         core_rst_n = 0;
         apb_rst_n = 0;
         test_mode = 0;
@@ -2119,6 +2407,9 @@ module ipf_tb;
             drop_frame[s] = -1;
             drop_start[s] = 0;
             drop_count[s] = 0;
+            held_frame[s] = -1;
+            held_on[s] = 0;
+            held_since[s] = 0;
             quiet[s] = 0;
             drive_next[s] = 0;
             drive_stop[s] = 0;
@@ -2140,8 +2431,11 @@ module ipf_tb;
         for (int g = 0; g < MAX_GROUPS; g++) group_seen[g] = 0;
         for (int f = 0; f < MAX_FRAMES; f++) begin
             in_first[f] = 0;
+            in_cut[f] = 0;
+            in_last[f] = 0;
             out_first[f] = 0;
             out_last[f] = 0;
+            out_admit[f] = 0;
             frame_seen_id[f] = 0;
             frame_sent_beats[f] = 0;
             frame_seen_switch[f] = 0;
