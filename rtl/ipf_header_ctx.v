@@ -389,7 +389,9 @@ module ipf_header_ctx #(
                     ctx_short     <= 1'b0;
                     ctx_overrun   <= 1'b0;
                 end else begin
-                    if (release_valid & (release_ctx == index)) begin
+                    // A dropped frame gives its context back as it is parsed,
+                    // and the sequencer never visits it.
+                    if ((release_valid & (release_ctx == index)) | (write & drop)) begin
                         ctx_alloc_bit <= 1'b0;
                     end
                     if (write) begin

@@ -23,6 +23,7 @@ module ipf_ingress #(
     input  wire                    admit_ok,
     input  wire [7:0]              free_line,
     input  wire [NUM_CONTEXTS-1:0] ctx_drop,
+    input  wire                    frame_dropped,
 
     // Template request
     output reg                     tpl_req_valid,
@@ -94,6 +95,7 @@ module ipf_ingress #(
     reg [13:0]         frame_count;
     reg                frame_open;
     reg                frame_done;
+    reg [7:0]          frame_base;
     reg [7:0]          alloc_line;
 
     wire        beat_first = pin_valid & pin_first;
@@ -158,11 +160,17 @@ module ipf_ingress #(
                 frame_done <= 1'b0;
             end
 
-            if (beat_first) begin
+            // A dropped frame is the newest one when its parse is seen, so
+            // its context and its lines go straight back to the ring.
+            if (frame_dropped) begin
+                alloc_ctx <= frame_ctx;
+            end else if (beat_first) begin
                 alloc_ctx <= (alloc_ctx == LAST_CTX) ? {CTX_BITS{1'b0}} : alloc_ctx + 1'b1;
             end
 
-            if (write) begin
+            if (frame_dropped) begin
+                alloc_line <= frame_base;
+            end else if (write) begin
                 alloc_line <= alloc_line + 8'd1;
             end
         end
@@ -170,7 +178,8 @@ module ipf_ingress #(
 
     always @(posedge clk) begin
         if (beat_first) begin
-            frame_ctx <= alloc_ctx;
+            frame_ctx  <= alloc_ctx;
+            frame_base <= alloc_line;
         end
 
         if (write) begin

@@ -236,7 +236,8 @@ module ipf_planner #(
     // Admission
     // ------------------------------------------------------------------------
     // A first beat is taken when a context is free and the frame ahead has
-    // planned its last packet with at most 16 egress beats left.
+    // planned its last packet with at most 16 egress beats left, or has
+    // given its context back as a dropped frame.
     reg                ahead_valid;
     reg [CTX_BITS-1:0] ahead_ctx;
 

@@ -110,14 +110,14 @@ module ipf_sequencer #(
     // The first beat of a frame is all header and needs nothing parsed, so
     // it can leave in the cycle that parses the template. The frame's state
     // is then loaded from the context in the next cycle (FRAME_LOAD). A
-    // context whose release is still pending holds the frame just ended.
+    // context whose release is still pending holds the frame just ended,
+    // and a dropped frame has left its context by the time it is parsed.
     wire from_frame  = mode == FRAME_START;
     wire in_load     = mode == FRAME_LOAD;
     wire in_body     = mode == BODY;
     wire ctx_leaving = release_pending & (release_ctx == seq_ctx);
     wire frame_here  = seq_alloc & ~ctx_leaving;
-    wire frame_ready = frame_here & ((seq_parsed & ~seq_dropped) | seq_arriving);
-    wire frame_drop  = frame_here & seq_dropped;
+    wire frame_ready = frame_here & (seq_parsed | seq_arriving);
 
     wire       start_valid   = from_frame ? frame_ready : ((mode == PACKET_START) & next_valid);
     wire       start_written = from_frame ? ((seq_lines != 10'd0) | seq_closed) : ((next_line_index < seq_lines) | seq_closed);
@@ -146,11 +146,15 @@ module ipf_sequencer #(
     wire body_issue     = in_body & advance & ~cut_setup & (seq_closed | line_written);
     wire issue_step     = (issue_hold == 2'd0) & (issue_line_left > 15'd32);
     wire frame_last     = last_in_packet & (packet_last | cut_packet);
-    wire drop_end       = advance & seq_closed & ((from_frame & frame_drop) | (in_load & seq_dropped));
+    wire frame_issued   = body_issue & frame_last;
+
+    // A first beat issued as its frame is dropped is taken back, and the
+    // sequencer stays on the context for the frame that will take it.
+    wire drop_load      = in_load & seq_dropped;
 
     assign frame_start  = start_issue & from_frame;
     assign packet_start = load_next;
-    assign frame_end    = (body_issue & frame_last) | drop_end;
+    assign frame_end    = frame_issued | drop_load;
 
     // The read address follows the mode alone, so that only the enable
     // waits for the issue decision.
@@ -187,8 +191,7 @@ module ipf_sequencer #(
             release_ctx     <= {CTX_BITS{1'b0}};
         end else begin
             if (frame_end) begin
-                mode    <= FRAME_START;
-                seq_ctx <= (seq_ctx == LAST_CTX) ? {CTX_BITS{1'b0}} : seq_ctx + 1'b1;
+                mode <= FRAME_START;
             end else if (start_issue & from_frame & ~seq_parsed) begin
                 mode <= FRAME_LOAD;
             end else if (start_issue | load_first) begin
@@ -197,8 +200,12 @@ module ipf_sequencer #(
                 mode <= PACKET_START;
             end
 
+            if (frame_issued) begin
+                seq_ctx <= (seq_ctx == LAST_CTX) ? {CTX_BITS{1'b0}} : seq_ctx + 1'b1;
+            end
+
             read_seen <= issue;
-            end_seen  <= frame_end;
+            end_seen  <= frame_issued;
             if (end_seen) begin
                 free_line <= end_line_q;
             end else if (read_seen) begin
@@ -207,7 +214,7 @@ module ipf_sequencer #(
 
             // The context is released once its last beat has left the beat
             // register, because the rewriter still reads its template.
-            if (frame_end) begin
+            if (frame_issued) begin
                 release_pending <= 1'b1;
                 release_ctx     <= seq_ctx;
             end else if (advance) begin
@@ -293,10 +300,12 @@ module ipf_sequencer #(
     // ------------------------------------------------------------------------
     // Beat register
     // ------------------------------------------------------------------------
+    // The first beat of a dropped frame is cleared even in a stall, because
+    // its context can pass to the frame behind before the beat would leave.
     always @(posedge clk) begin
         if (reset) begin
             beat_valid <= 1'b0;
-        end else if (advance) begin
+        end else if (advance | drop_load) begin
             beat_valid <= issue;
         end
     end

@@ -209,6 +209,7 @@ module ipf_slice #(
         .admit_ok        (admit_ok),
         .free_line       (free_line),
         .ctx_drop        (ctx_drop),
+        .frame_dropped   (evt_drop),
         .tpl_req_valid   (tpl_req_valid),
         .tpl_req_tunnel  (tpl_req_tunnel),
         .alloc_valid     (alloc_valid),
