@@ -43,7 +43,8 @@ module ipf_ingress #(
     output reg                     status_close,
     output reg  [13:0]             status_bytes,
     output reg                     status_short,
-    output reg                     status_overrun
+    output reg                     status_overrun,
+    output wire [13:0]             written_bytes
 );
 
     localparam [31:0]         CTX_COUNT = NUM_CONTEXTS - 1;
@@ -188,9 +189,10 @@ module ipf_ingress #(
         end
     end
 
-    assign alloc_valid = beat_first;
-    assign alloc_len   = user_len;
-    assign alloc_base  = alloc_line;
+    assign alloc_valid   = beat_first;
+    assign alloc_len     = user_len;
+    assign alloc_base    = alloc_line;
+    assign written_bytes = frame_count;
 
     // ------------------------------------------------------------------------
     // Template request

@@ -37,6 +37,12 @@ module ipf_planner #(
     input  wire [CTX_BITS-1:0]     issue_ctx,
     input  wire [2:0]              in_flight,
 
+    // Bytes of the newest frame from the ingress
+    input  wire [13:0]             written_bytes,
+    input  wire                    status_close,
+    input  wire                    status_short,
+    input  wire [13:0]             status_bytes,
+
     // Next packet of the frame being sent
     output reg                     next_valid,
     output reg                     next_last,
@@ -144,7 +150,8 @@ module ipf_planner #(
     // ------------------------------------------------------------------------
     // Each cycle walks one packet of the newest frame and adds its egress
     // beats, ceil((H + P_k) / 32), to the frame's count. A dropped frame
-    // ends its walk at once with no beats.
+    // ends its walk at once with no beats, and a cut frame once its cut is
+    // counted.
     reg                walk_active;
     reg [CTX_BITS-1:0] walk_ctx;
     reg                walk_drop;
@@ -156,6 +163,7 @@ module ipf_planner #(
     reg                add_final;
     reg [CTX_BITS-1:0] add_ctx;
     reg [9:0]          add_beats;
+    wire               cut_fix;
 
     wire        walk_full  = walk_frag & (walk_left > {1'b0, walk_payload});
     wire [13:0] walk_bytes = walk_full ? walk_payload : walk_left[13:0];
@@ -169,10 +177,10 @@ module ipf_planner #(
         end else begin
             if (parse_fire) begin
                 walk_active <= 1'b1;
-            end else if (walk_active & (walk_drop | ~walk_full)) begin
+            end else if (walk_active & (walk_drop | ~walk_full | cut_fix)) begin
                 walk_active <= 1'b0;
             end
-            add_valid <= walk_active & ~walk_drop;
+            add_valid <= walk_active & ~walk_drop & ~cut_fix;
             add_final <= walk_active & (walk_drop | ~walk_full);
         end
     end
@@ -193,44 +201,121 @@ module ipf_planner #(
     end
 
     // ------------------------------------------------------------------------
-    // Beats left for each context
+    // Cut frames
+    // ------------------------------------------------------------------------
+    // A frame cut at B sends its whole packets below B and then packet
+    // k = floor(B / P) with its B - kP bytes. The packet that holds the end
+    // of the bytes written so far is followed at one packet a cycle, with
+    // its base 32 x (beats of the packets before it) + H + 31 - (its start).
+    // A cut then leaves (base + B) / 32 beats, with the base of that packet
+    // or of the next one, which the cut beat can reach. With P below 32, or
+    // soon after the parse, the packet can lag, and the cut waits for it.
+    reg         track_load;
+    reg         track_valid;
+    reg  [11:0] track_next;
+    reg  [14:0] track_base;
+    reg         cut_held;
+    reg  [13:0] cut_held_bytes;
+
+    // The base step 32 x ceil((H + P) / 32) - P is a multiple of 8 and H is
+    // 2 modulo 4, so bases keep bits 16:2 and packet starts bits 14:3.
+    wire [4:0]  base_pad    = 5'd0 - (walk_hdr[4:0] + {walk_payload[4:3], 3'b000});
+    wire [7:0]  base_step   = {1'b0, walk_hdr} + {3'd0, base_pad};
+    wire [14:0] base_next   = track_base + {9'd0, base_step[7:2]};
+    wire [15:0] next_start  = {1'b0, track_next, 3'b000};
+    wire [15:0] track_after = next_start + {2'd0, walk_payload};
+
+    // Bytes known to be good, or B once the cut is seen
+    wire        cut_now     = status_close & status_short;
+    wire        cut_seen    = cut_now | cut_held;
+    wire [13:0] track_limit = cut_now ? status_bytes : (cut_held ? cut_held_bytes : written_bytes);
+    wire        next_begun  = walk_frag & (next_start <= {2'd0, track_limit});
+    wire        track_step  = track_valid & next_begun;
+    wire        cut_ready   = ~walk_frag | ({2'd0, track_limit} < track_after);
+    wire [14:0] cut_base    = next_begun ? base_next : track_base;
+    wire [16:0] cut_sum     = {cut_base, 2'b01} + {3'd0, track_limit};
+
+    assign cut_fix = track_valid & cut_seen & cut_ready;
+
+    always @(posedge clk) begin
+        if (reset | alloc_valid) begin
+            track_load  <= 1'b0;
+            track_valid <= 1'b0;
+            cut_held    <= 1'b0;
+        end else begin
+            track_load <= parse_fire;
+            if (track_load) begin
+                track_valid <= 1'b1;
+            end
+            if (cut_fix) begin
+                cut_held <= 1'b0;
+            end else if (cut_now) begin
+                cut_held <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (track_load) begin
+            track_next <= {1'b0, walk_payload[13:3]};
+            track_base <= {10'd0, walk_hdr[6:2]} + 15'd8;
+        end else if (track_step) begin
+            track_next <= track_after[14:3];
+            track_base <= base_next;
+        end
+        if (cut_now) begin
+            cut_held_bytes <= status_bytes;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beats left of the newest frame
     // ------------------------------------------------------------------------
     // The count goes below zero while the sequencer issues beats that the
     // walk has not reached yet. Beats issued but not yet sent are added from
     // the pipeline's valid flags, which may also hold the end of the frame
     // before, so the test errs late.
-    wire [NUM_CONTEXTS-1:0] ctx_planned;
-    wire [NUM_CONTEXTS-1:0] ctx_near_end;
+    reg                ahead_valid;
+    reg [CTX_BITS-1:0] ahead_ctx;
+    reg                ahead_planned;
+    reg [13:0]         ahead_total;
+    reg [13:0]         ahead_issued;
 
-    genvar index;
-    generate
-        for (index = 0; index < NUM_CONTEXTS; index = index + 1) begin : gen_count
-            reg        planned;
-            reg [13:0] beats_left;
+    wire        ahead_add   = add_valid & (add_ctx == ahead_ctx);
+    wire        ahead_issue = issue & (issue_ctx == ahead_ctx);
+    wire [13:0] egress_left = ahead_total - ahead_issued + {11'd0, in_flight};
+    wire        near_end    = egress_left[13] | (egress_left <= 14'd16);
 
-            wire [13:0] added       = (add_valid & (add_ctx == index)) ? {4'd0, add_beats} : 14'd0;
-            wire [13:0] issued      = (issue & (issue_ctx == index)) ? 14'd1 : 14'd0;
-            wire [13:0] egress_left = beats_left + {11'd0, in_flight};
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    planned    <= 1'b0;
-                    beats_left <= 14'd0;
-                end else if (alloc_valid & (alloc_ctx == index)) begin
-                    planned    <= 1'b0;
-                    beats_left <= 14'd0;
-                end else begin
-                    if (add_final & (add_ctx == index)) begin
-                        planned <= 1'b1;
-                    end
-                    beats_left <= beats_left + added - issued;
+    always @(posedge clk) begin
+        if (reset) begin
+            ahead_valid   <= 1'b0;
+            ahead_ctx     <= {CTX_BITS{1'b0}};
+            ahead_planned <= 1'b0;
+            ahead_total   <= 14'd0;
+            ahead_issued  <= 14'd0;
+        end else if (alloc_valid) begin
+            ahead_valid   <= 1'b1;
+            ahead_ctx     <= alloc_ctx;
+            ahead_planned <= 1'b0;
+            ahead_total   <= 14'd0;
+            ahead_issued  <= 14'd0;
+        end else begin
+            if (cut_fix) begin
+                ahead_planned <= 1'b1;
+                ahead_total   <= {2'd0, cut_sum[16:5]};
+            end else begin
+                if (add_final & (add_ctx == ahead_ctx)) begin
+                    ahead_planned <= 1'b1;
+                end
+                if (ahead_add) begin
+                    ahead_total <= ahead_total + {4'd0, add_beats};
                 end
             end
-
-            assign ctx_planned[index]  = planned;
-            assign ctx_near_end[index] = egress_left[13] | (egress_left <= 14'd16);
+            if (ahead_issue) begin
+                ahead_issued <= ahead_issued + 14'd1;
+            end
         end
-    endgenerate
+    end
 
     // ------------------------------------------------------------------------
     // Admission
@@ -238,20 +323,7 @@ module ipf_planner #(
     // A first beat is taken when a context is free and the frame ahead has
     // planned its last packet with at most 16 egress beats left, or has
     // given its context back as a dropped frame.
-    reg                ahead_valid;
-    reg [CTX_BITS-1:0] ahead_ctx;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            ahead_valid <= 1'b0;
-            ahead_ctx   <= {CTX_BITS{1'b0}};
-        end else if (alloc_valid) begin
-            ahead_valid <= 1'b1;
-            ahead_ctx   <= alloc_ctx;
-        end
-    end
-
-    wire ahead_done = ~ahead_valid | ~ctx_alloc[ahead_ctx] | (ctx_planned[ahead_ctx] & ctx_near_end[ahead_ctx]);
+    wire ahead_done = ~ahead_valid | ~ctx_alloc[ahead_ctx] | (ahead_planned & near_end);
 
     assign admit_ok = ~ctx_alloc[alloc_ctx] & ahead_done;
 

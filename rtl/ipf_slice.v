@@ -91,6 +91,7 @@ module ipf_slice #(
     wire [13:0]             status_bytes;
     wire                    status_short;
     wire                    status_overrun;
+    wire [13:0]             written_bytes;
 
     // Parse
     wire                    parse_fire;
@@ -223,7 +224,8 @@ module ipf_slice #(
         .status_close    (status_close),
         .status_bytes    (status_bytes),
         .status_short    (status_short),
-        .status_overrun  (status_overrun)
+        .status_overrun  (status_overrun),
+        .written_bytes   (written_bytes)
     );
 
     // ------------------------------------------------------------------------
@@ -327,6 +329,10 @@ module ipf_slice #(
         .issue              (issue),
         .issue_ctx          (seq_ctx),
         .in_flight          (in_flight),
+        .written_bytes      (written_bytes),
+        .status_close       (status_close),
+        .status_short       (status_short),
+        .status_bytes       (status_bytes),
         .next_valid         (next_valid),
         .next_last          (next_last),
         .next_rotate        (next_rotate),
