@@ -83,8 +83,9 @@ A dropped frame still takes one identification from its tunnel's counter.
 A dropped frame does not hold up the frame behind it, even when its
 ``tlast`` comes before L bytes. Once its template is parsed, the admission
 test of section 4.3 takes it as a frame that has planned its last packet and
-has no egress beats left. The frame behind it therefore waits for a free
-context of its own and never for the dropped frame's context. For example,
+has no egress beats left. It gives its context back at the edge that writes
+its parse, and the frame behind takes that context, so that frame never waits
+for the dropped frame to reach the egress. For example,
 when a dropped frame that ends within two beats is accepted while the frame
 ahead of it has at most two egress beats left, the frame after it is
 accepted within 26 cycles of the dropped frame's first beat, even while
@@ -315,6 +316,22 @@ header is ready when the frame ahead ends, and no frame waits more than 16
 cycles behind the one ahead. With two contexts the next frame's template is
 fetched while the current frame leaves. With one context each frame's fetch
 starts only when the frame ahead has released its context.
+
+A frame releases its context at the first edge after its last beat is issued
+at which the pipeline advances, when that beat moves on to the rewriter. At
+most three of its beats are then not yet transferred at the ``tx_`` pins (the
+rewriter register, the egress skid buffer and the egress output register).
+A dropped frame releases its context at the edge that writes its parse
+(section 2.3).
+
+A frame cut short (section 2.7, an early ``tlast`` or a ``tkeep`` that breaks a
+beat) counts only the beats that still leave from the second edge after the
+beat that cuts it is accepted, or from the edge that plans its first packet
+when that comes later. The planner finds the cut packet by following the
+written bytes one packet a cycle from the second edge after the parse, so
+with payloads P of 48 bytes or fewer an early cut is counted up to one cycle
+later for each packet that the planner has not yet reached. Admission behind
+such a frame then waits longer, and the frame's output is unchanged.
 
 5. Latency and throughput
 =========================
