@@ -336,13 +336,14 @@ proc eco_route {round} {
     if {!$failed} {
         return {}
     }
-    # The pins that the router names, with the escapes of its message removed
+    # The pins that the router names, as it names them. The block keeps the
+    # escapes of bus indices in its instance names (skid_data\[233\]).
     set channel [open $log r]
     set text [read $channel]
     close $channel
     set pins {}
     foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins [string map {\\ {}} $pin]
+        lappend pins $pin
     }
     if {[llength $pins] == 0} {
         error "route_eco: the route stopped ($message) without naming a pin, see $log"
