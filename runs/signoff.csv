@@ -3,19 +3,19 @@ ipf_slice,bench_egress_beat_permille,999
 ipf_slice,bench_egress_bytes_per_cycle,30.95
 ipf_slice,bench_first_beat_latency_cycles,8
 ipf_slice,bench_jumbo_cycles,314
-ipf_slice,cell_area_um2,3395.89
+ipf_slice,cell_area_um2,3490.36
 ipf_slice,core_area_um2,8626.69
 ipf_slice,die_area_um2,8909.43
 ipf_slice,excepted_endpoints,20
 ipf_slice,exceptions,8
-ipf_slice,hold_slack_ns,0.011374
+ipf_slice,hold_slack_ns,0.002885
 ipf_slice,max_delays_ns,11.886
 ipf_slice,period_ns,0.943
-ipf_slice,power_mw,63.2548
-ipf_slice,setup_slack_ns,0.002202
-ipf_slice,synth_cells,19702
-ipf_slice,timed_endpoints,19929
-ipf_slice,wire_length_um,208551
+ipf_slice,power_mw,63.4971
+ipf_slice,setup_slack_ns,0.004698
+ipf_slice,synth_cells,20369
+ipf_slice,timed_endpoints,20133
+ipf_slice,wire_length_um,207941
 ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95
 ipf_top,bench_first_beat_latency_cycles,8
