@@ -196,11 +196,12 @@ receiving without ``tlast``.
 
 A core reset alone stops all traffic. Frames in flight are lost,
 ``txN_tvalid`` and ``rxN_tready`` fall, the registers of the ``core_clk``
-domain return to its reset value, and APB accesses complete with PSLVERR.
-The template table and the identification counters are memories and keep
-their contents. No reset clears them, and software must write every
-template and counter that traffic will use before frames are sent on a
-tunnel.
+domain return to its reset value, and APB accesses that complete from the
+fifth ``apb_clk`` edge after ``core_rst_n`` falls complete with PSLVERR
+(interface specification, section 3.4). The template table, the
+identification counters and the staging buffer keep their contents. No
+reset clears them, and software must write every template and counter that
+traffic will use before frames are sent on a tunnel.
 
 An APB reset alone does not disturb traffic. ``apb_pready`` is low while
 ``apb_rst_n`` is low, and an access that the reset interrupts may or may not

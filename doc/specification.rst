@@ -420,7 +420,8 @@ the ``core_clk`` domain return to their reset values. The template table, the
 counters and the staging buffer keep their contents. The packet buffer's read
 side and the MAC's transmit side must be reset with ``core_rst_n``, so that
 the packet buffer restarts at the first beat of a frame and the MAC discards
-the packet it was receiving. APB accesses during a core reset complete with
+the packet it was receiving. APB accesses that complete from the fifth
+``apb_clk`` edge after ``core_rst_n`` falls, while it is low, complete with
 PSLVERR (interface specification, section 3.4).
 
 An APB reset alone does not disturb traffic. An access that it interrupts may
