@@ -429,6 +429,24 @@ The runs are listed below, one row each.
      - 0
      - 0 after the route fix's second round and the route ECO
      - not read
+   * - `Changed RTL <rtl_change_run.rst>`_, d3872fb in a fresh build
+     - ipf_slice
+     - sign-off (SIGNOFF PASS)
+     - +4.7 (sign-off)
+     - 0.0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0
+     - 3,490.4 (52.8%)
+   * - `Changed RTL <rtl_change_run.rst>`_, d3872fb in a fresh build
+     - ipf_top
+     - route ECO (running when recorded)
+     - +39.2 (global route)
+     - 0.0
+     - +13.9 (global route, FF)
+     - 0
+     - 2 after 30 passes, 0 after the route fix's first round
+     - 1,943.8 (global route)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -18,99 +18,94 @@ without it.
 
 ## Status
 
-Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8).
-Its slice is signed off: its sign-off and its release run read SIGNOFF
-PASS. Its top is not signed off. Its sign-off reads SIGNOFF OPEN, with
-every check passed but one goal that cannot be evaluated: the locked
-aspect-ratio goal names figures (`width_um`, `height_um`) that the sign-off
-command does not measure, so its release run fails on that goal alone. Of
-the project's own target scripts, all pass but the clock-insertion check.
-The targets table below gives that run's figures, from the `make
-THREADS=6 signoff` run of runs/final_run.rst in a fresh clone, unless a
-row says otherwise.
+The RTL was changed after release 1.0 for three faults that directed tests
+at the ports found (commits 367d51c, 0c654d6 and 95750c4). A frame behind a
+dropped frame, or behind a frame cut short, waited for the frame ahead to
+leave while `tx_tready` was low, where the specification admits it within
+10 cycles; and a core reset could change `apb_prdata` and `apb_pslverr`
+between `apb_clk` edges, so a master could take a partly zeroed word with
+an OKAY response. The bench's errors and resets runs check both and failed
+on the RTL before the change. The reset paths that force `rxN_tready` and
+`apb_pready` low through the synchronizers' asynchronous set are now timed
+by `scripts/flat_timing` with OpenSTA's preset and clear arcs enabled. The
+top's locked outline goal now reads the die (`die_width_um /
+die_height_um`) and passes (1.9896).
 
-The flow at the head of main differs from release 1.0: the route ECO finds
-its pins by their exact names (DR-29), the slice's south port registers
-lead by 12 ps rather than 20 ps, the top's clock pin drives a BUFx24 beside
-it and the slice branch is one level shorter, and routing runs on 12
-threads. `make THREADS=6 signoff` of that flow in a fresh clone
-(runs/closure_run.rst, commit d59c211) built the slice and signed it off
-(SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), but its top did
-not reach sign-off before the run was recorded: the detailed route stopped at its
-limit of 30 passes with 3 violations at the west edge of the low template SRAM, and
-the route fix had brought them to 2, where its last 19 counts stood,
-when the run was recorded. A trial that moved every channel trunk west of
-that edge (runs/trunk_trial.rst, commit 6283cc9) routed worse (68
-violations after 14 passes against 18) and was taken back. The route fix
-now stops each round after 25 passes and takes the nets within 1, 3 and
-6 um of the markers; resumed on the closure run's detailed route (commit
-95f49c1) its rounds ended at 2 and 3 violations, always with an M2 marker
-13 nm from the low template SRAM (runs/trunk_trial.rst, section 5). Its
-cause is the last M3 track before that SRAM's pin edge, which stands
-exactly the M3 spacing from it (DR-31). With a 0.03 um M3 blockage over
-that track (commit ab75fac), the route fix ended clean in its second
-round: the first clean routed database of the chained top
-(runs/route_fix_blockage.rst). The route repair on its extraction read
-setup +15.7 ps at SS and hold +2.1 ps at FF, and the detailed route had 3
-pins over 320 ps at SS before the Vt ECO and the slew split (13 over
-290 ps, worst 334.9 ps). The same run went on through the route ECO
-(0 router violations) to the final stage, which read setup +16.0 ps at SS
-and hold +3.2 ps at FF, with no pin over 290 ps at SS on the final
-extraction (worst 283.8 ps, read by a scratch script). Its hand-off views
-and sign-off were still running when this was written, so the current
-top has no sign-off figures; those below marked "closure" are of its tree
-stage and its die.
+The changed RTL has no finished layout of the top and no top sign-off
+yet. `make THREADS=6 signoff` of commit d3872fb in a fresh build
+(runs/rtl_change_run.rst) signed off the slice (SIGNOFF PASS, setup +4.7 ps
+at SS, hold +2.9 ps at FF), whose utilization of 52.8% misses the 52%
+target (signoff/pending). Its top routed with no global-route overflow
+(setup +39.2 ps at SS, hold +13.9 ps at FF at global route); the detailed
+route ended its 30 passes with 2 violations and the route fix's first round
+with none, and the route repair read setup +8.1 ps at SS and hold -2.9 ps at
+FF before the route ECO. The run was in its route ECO when this was
+recorded, so the top's final stage, hand-off views, sign-off, flat timing
+(with the new forcing-path checks) and check_insertion have not run on the
+changed RTL.
+
+Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8),
+on the RTL before the change. Its slice is signed off: its sign-off and its
+release run read SIGNOFF PASS. Its top is not signed off: its sign-off read
+SIGNOFF OPEN on the locked aspect-ratio goal alone, which was then written
+with figures that the sign-off command does not measure. Of the project's
+own target scripts, all pass but the clock-insertion check. The targets
+table below gives that run's figures unless a row says otherwise.
+
+The flow at the head of main differs from release 1.0 in its route ECO
+(pins by their exact names, DR-29, and the DRT-1231 retry, which ran for
+the first time in the current run), the slice's south port registers (a
+12 ps lead in place of 20 ps), the top's clock pin buffer, 12 routing
+threads, and the route fix's M3 blockage beside the low template SRAM
+(DR-31). On the RTL before the change, `make THREADS=6 signoff` of that
+flow built and signed off the slice in a fresh clone (runs/closure_run.rst,
+SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), and a top built on a
+copy of that run's build routed clean after the route fix's second round and
+reached its final stage with setup +16.0 ps at SS and hold +3.2 ps at FF
+(runs/route_fix_blockage.rst). That top's sign-off was not recorded.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
   notes and review table (DR-1 to DR-31).
-- RTL of both levels, frozen at commit bb5e3d6 (runs/rtl_freeze.rst). The
-  self-checking bench of nine runs passes at both levels, with coverage
-  (100% of lines, 99.7% of branches) and mutants (top 30 of 30, slice 29 of
-  30) in CI. The one surviving slice mutant of RTL freeze is now caught by
-  a frame behind an early-ended dropped frame.
+- RTL of both levels: frozen at commit bb5e3d6 (runs/rtl_freeze.rst) and
+  changed since at the three commits above. The self-checking bench of nine
+  runs passes at both levels in CI, with coverage (100% of lines, 99.7% of
+  branches) and mutants (top 30 of 30 and 20 of 20 in control logic, slice
+  29 of 30 and 18 of 20).
 - Both levels placed, routed, repaired on their extracted routes and
-  streamed by `make signoff` in a fresh clone for release 1.0.
-- Timing, slew, IR drop, DRC, LVS (traced, as the kit has no deck), power
-  and the hand-off views at both levels for release 1.0. Read back from the
-  views, the top's setup and hold at SS equal sign-off's.
-- The slice of the current flow: SIGNOFF PASS in sign-off and in its
-  release run (29 checks each).
-  The route ECO's mend moved all 23 loads that it named (1 of 15 before).
+  streamed by `make signoff` in a fresh clone for release 1.0, with timing,
+  slew, IR drop, DRC, LVS (traced, as the kit has no deck), power and the
+  hand-off views at both levels. Read back from the views, the top's setup
+  and hold at SS equal sign-off's.
 
-Open (signoff/pending):
-- The top's locked aspect-ratio goal, which the sign-off command cannot
-  evaluate as written. Goals named `width_um` and `height_um` in the
-  project's configuration do not help, because the command judges the
-  locked goals first. The project goal `die_aspect_ratio` (die width over
-  height, 1.9 to 2.1) stands in: it reads 1.9896 on the top's clock-tree
-  database of runs/closure_run.rst and fails on a copy with a taller die.
+Open (signoff/pending, and the work that is not yet run):
+- Layout and sign-off of the changed RTL at both levels (see above).
 - Clock insertion over the budgets of specification section 7 (release
   1.0: 237.4 ps from the `core_clk` pin to the slice clock pins against
   150 ps, 469.8 ps in all against 400 ps). The current flow's tree stage
-  reads 176.1 ps and 404.9 ps on the placement estimate
+  read 176.1 ps and 404.9 ps on the placement estimate
   (runs/closure_run.rst, section 3), still over both; no routed figure.
 - The port-register window (release 1.0: 31.7 ps at SS, 32.2 ps at FF
   against 30 ps). The 12 ps south lead that read 19.8 ps and 21.8 ps in
   its trial is now in the flow, but no routed top of the current flow has
   been read by `scripts/check_insertion`.
-- The top of the current flow: its route fix ended clean and its final
-  stage was written (runs/route_fix_blockage.rst), but its hand-off
-  views and sign-off have not been recorded, and no fresh clone has built it
-  through. Its detailed route still ends with a few violations on the
-  low template SRAM's west edge near its south end, where launch nets,
-  trunk nets and the SRAM's read-data nets cross it on M6
-  (runs/closure_run.rst, section 4), and the route fix takes two rounds,
-  2 h 50 min at 12 threads, to end them (DR-30, DR-31).
-- Margins are thin: release 1.0's slice setup +2.2 ps at SS and top hold
-  +5.0 ps at FF; the current slice reads +7.3 ps and +5.4 ps.
-- The route ECO's detailed route on a DRT-1231 stop has still not run.
+- The top's detailed route ends with a few violations on the low template
+  SRAM's west edge, and the route fix takes two rounds, 2 h 50 min at 12
+  threads, to end them (DR-30, DR-31).
+- A frame cut short with fragment payloads of 48 bytes or fewer can count
+  its cut late, so admission behind it waits longer (specification 4.3).
+  The admission mend added 667 cells to the synthesized slice (19,710 to
+  20,377), and the one-context slice is checked only by a scratch
+  simulation, since the bench does not override parameters.
+- check_handoff compares shift-mode hold as a note only.
 
 ## Targets
 
 The targets are listed below with their measured values. "Final" is
 runs/final_run.rst (release 1.0), "closure" runs/closure_run.rst (the
-current flow, slice only) and "rebuild" runs/rebuild.rst.
+current flow, slice only) and "rebuild" runs/rebuild.rst. All three are of
+the RTL before the change above; the bench figures are unchanged on the
+changed RTL (999, 8 and 314 in CI).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -131,7 +126,7 @@ current flow, slice only) and "rebuild" runs/rebuild.rst.
 | Store read cycle at SS | closes | read data +500.5 ps, read address +161.0 ps (routed, extracted, final) | scripts/report_store_read |
 | No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels (final) | scripts/check_no_128x64 |
 | Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band (final) | scripts/check_channels |
-| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, 1.99 (final); project goal die_aspect_ratio 1.9896 on the current top's tree stage (closure) | sign-off goals; the locked ratio goal cannot be evaluated, the project goal stands in (signoff/pending) |
+| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2 (final); aspect_ratio 1.9896 (the locked goal, on the top of commit 367d51c placed by `make top`) | sign-off goals |
 
 With the sizing parameter at its planned value (two header contexts), both
 levels synthesize below their planned cell counts; routed, the slice is at
