@@ -56,8 +56,21 @@ hold, from the flow's stage reports.
      - 23,200 cells, 3,490.4 um2
 
 The route repair printed setup +8.4 ps after its 28 swaps and -1.9 ps after
-its hold step, which swapped no cell; the cause of that difference was not
-read. The final stage's extraction read +3.8 ps.
+its hold step, which swapped no cell. A scratch session ran the stage's
+script on the same database and parasitics (2 threads, stopped after the
+setup swaps) and printed::
+
+    route_repair: 28 cells faster, setup 8.4 ps
+    DIAG after setup loop 8.355260960958747
+    DIAG arrivals_invalid () -1.877886742505886
+
+So the +8.4 ps is OpenSTA's incremental update after replace_cell, and once
+every arrival is computed again the same cells read -1.9 ps, on the path
+from u_header_ctx.rsp_data_q[83] to scan_out[2]. The hold step's first trial
+swaps the clock root buffer, which brings the full update. The setup swaps
+and their hold checks are therefore judged on arrivals that may be stale;
+the stage is left as it is in this run, and the final stage's own
+extraction, which read +3.8 ps, and sign-off are the figures that count.
 
 The route ECO's detailed route stopped on a pin without an access point,
 the case for which its retry was written and which had never run::
@@ -160,7 +173,11 @@ and logs.
    * - Route ECO
      - -
      - +3.0 (estimate)
-     - 611 cells new or resized, 1,222 nets to route again
+     - 611 cells new or resized, 1,222 nets routed again, 0 violations
+   * - Final
+     - +8.1
+     - +2.9
+     - 14,368 cells, 2,006.1 um2
 
 The detailed route's counts after each pass were 8773, 3059, 2701, 993,
 729, 514, 409, 373, 332, 309, 127, 62, 51, 49, 49, 37, 37, 167, 34, 22, 22,
@@ -168,16 +185,116 @@ The detailed route's counts after each pass were 8773, 3059, 2701, 993,
 template SRAMs and ended clean in its first round, where the closure run's
 top needed two rounds (runs/route_fix_blockage.rst). The Vt ECO put the 10
 reset repeaters and tready port buffers in SLVT, and the slew split added
-one buffer (net37, 4 loads). The route ECO was routing when this was
-recorded.
+one buffer (net37, 4 loads). The route repair's figures are read by the
+same incremental update as the slice's (section 2).
 
-4. Not run
+The route ECO was running when the run stopped at 00:45 UTC on 2026-12-29,
+with 9_slew_split.odb written. The clone was brought to commit 5e09c25,
+whose changes from d3872fb are records and documents only, and
+`make THREADS=6 signoff` was started again at 00:51 UTC on the same build.
+The content stamps took every stage up to the slew split as it stood, and
+the route ECO ran again from its start. It read hold -7.2 ps before its
+repair and +3.0 ps after it, with two buffers for hold beyond the
+resizer's (on u_slice0/rx_tlast and u_slice1/rx_tlast), and its detailed
+route ended clean in one round, with no DRT-1231 stop, in 35 min at 12
+threads::
+
+    route_eco: hold -7.2 ps before, 3.0 ps after its repair
+    route_eco: 611 cells new or resized
+    route_eco: 1222 nets to route again
+    route_eco: 0 router violations
+
+Its passes read 486, 216, 216, 16, 5, 5 and 0 violations. The final stage's
+extraction read setup +8.1 ps at SS and hold +2.9 ps at FF. The run ended at
+02:12 UTC.
+
+.. image:: rtl_change_top_routed.png
+   :width: 600
+
+4. Sign-off and the project's scripts
+-------------------------------------
+
+`scripts/run_signoff`, the last step of `make signoff`, ran both levels'
+sign-off with `--record` and the project's own scripts on the final views.
+It read 13 steps passed and 2 failed (check_insertion and the slice's
+check_floorplan, both listed in signoff/pending), so make ended with status
+2. The sign-off verdicts::
+
+    SIGNOFF PASS ipf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ipf_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The top's sign-off figures, written by `--record` to runs/signoff.csv in
+place of release 1.0's: setup +8.1 ps, hold +5.2 ps, 7,365 synthesized
+cells, 2,006.1 um2 of cells, 405,788 um of wire, 280.7 mW on the workload,
+aspect_ratio 1.9896. The slice's rows came out as the earlier record of
+this run (section 2) wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Figures
+   * - flat_timing
+     - pass
+     - func setup +4.4 ps at SS (u_slice0/u_ingress.tpl_req_valid to the
+       identification counter SRAM's addr_in[7]); hold +2.9 ps at FF in
+       both modes; forcing paths at SS core_rst_n to rx0..3_tready
+       +138.4 to +179.0 ps (arrival 1,327.0 to 1,367.6 ps against the
+       1,506 ps bound), apb_rst_n to apb_pready +11,120.0 ps; no path from
+       core_rst_n to apb_prdata or apb_pslverr, in both modes at both
+       corners
+   * - check_insertion
+     - fail (pending clock_insertion, port_window)
+     - at SS, core_clk pin to the slice clock pins 224.5 ps against 150 ps,
+       slice tree 250.5 ps against 250 ps, whole insertion 476.1 ps
+       against 400 ps; port registers up to 45.8 ps (SS) and 36.0 ps (FF)
+       from their mean against 30 ps, at u_egress.evt_fragment
+   * - check_ir_sum
+     - pass
+     - slice 0.408% and top 1.229% VDD, sum 1.636%; VSS 0.404%, 0.991%,
+       1.394%
+   * - check_top_ir
+     - pass
+     - with each slice's load spread: VDD 0.701%, VSS 0.732%
+   * - check_slvt
+     - pass
+     - slice 9.8%, top 10.6% of 14,368 cells, all 9.9% of 107,168 cells
+   * - check_channels
+     - pass
+     - 9.072 um between slices, 8.640 um to the north band
+   * - check_floorplan
+     - top pass, slice fail (pending slice_utilization)
+     - slice 52.8% against 52%
+   * - report_store_read
+     - pass
+     - read data +471.3 ps, read address +27.3 ps
+   * - check_scan_shift, check_no_128x64, check_fourstate
+     - pass
+     -
+   * - check_handoff
+     - pass
+     - the views' setup +8.128 ps and hold +34.855 ps at SS equal
+       sign-off's; shift hold is a note only
+
+The forcing paths to rxN_tready are held to 1,506 ps: the 1,886 ps bound
+of core_rst_n from the pin (integration notes, section 4) less the 380 ps
+output delay of rxN_tready in the top's functional constraints.
+
+The port window's worst register, u_egress.evt_fragment, takes tx_tready
+through three gates and is clocked from a leaf buffer of two sinks
+(clkbuf_3_3_0_clock_free_3_far2) hung straight on the branch root of
+clock_free_3, 177 ps after the slice clock pin at SS, where
+u_egress.skid_valid, on a full leaf of clock_free_1, is clocked 192 ps
+after it (timing of the final slice alone, read in a scratch session). The
+tree builder split that far sink off and did not balance it. The release
+1.0 slice's worst port registers were u_egress.skid_valid and main_valid at
+31.7 ps.
+
+5. Not run
 ----------
 
-The top's final stage, its hand-off views, the top's sign-off, flat timing
-(with the forcing-path checks of scripts/flat_timing, which passed on the
-synthesized netlists of the changed RTL and failed on those of the RTL
-before it), check_insertion, check_top_ir and the other own scripts on the
-top have not run on the changed RTL. The top's rows of runs/signoff.csv are
-still release 1.0's. The one-context slice was simulated only by a scratch
-bench, since the project bench does not override parameters.
+The one-context slice was simulated only by a scratch bench, since the
+project bench does not override parameters. The port-window and insertion
+misses were not mended in this run: each needs the slice's tree built again
+and both levels laid out again.

@@ -438,15 +438,15 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 3,490.4 (52.8%)
-   * - `Changed RTL <rtl_change_run.rst>`_, d3872fb in a fresh build
+   * - `Changed RTL <rtl_change_run.rst>`_, d3872fb in a fresh build, top finished at 5e09c25
      - ipf_top
-     - route ECO (running when recorded)
-     - +39.2 (global route)
+     - sign-off (SIGNOFF PASS)
+     - +8.1 (sign-off)
      - 0.0
-     - +13.9 (global route, FF)
+     - +5.2 (sign-off, FF)
      - 0
-     - 2 after 30 passes, 0 after the route fix's first round
-     - 1,943.8 (global route)
+     - 2 after 30 passes, 0 after the route fix's first round and the route ECO
+     - 2,006.1
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -16,20 +16,21 @@ ipf_slice,setup_slack_ns,0.004698
 ipf_slice,synth_cells,20369
 ipf_slice,timed_endpoints,20133
 ipf_slice,wire_length_um,207941
+ipf_top,aspect_ratio,1.98958
 ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95
 ipf_top,bench_first_beat_latency_cycles,8
 ipf_top,bench_jumbo_cycles,314
-ipf_top,cell_area_um2,1900.27
+ipf_top,cell_area_um2,2006.09
 ipf_top,core_area_um2,84480
 ipf_top,die_area_um2,85548.4
-ipf_top,excepted_endpoints,534
+ipf_top,excepted_endpoints,394
 ipf_top,exceptions,20
-ipf_top,hold_slack_ns,0.00503
+ipf_top,hold_slack_ns,0.00522
 ipf_top,max_delays_ns,32.829
 ipf_top,period_ns,0.943
-ipf_top,power_mw,279.694
-ipf_top,setup_slack_ns,0.034332
-ipf_top,synth_cells,7351
-ipf_top,timed_endpoints,18144
-ipf_top,wire_length_um,402280
+ipf_top,power_mw,280.68
+ipf_top,setup_slack_ns,0.008128
+ipf_top,synth_cells,7365
+ipf_top,timed_endpoints,18142
+ipf_top,wire_length_um,405788

@@ -14,9 +14,20 @@ macros in two banks, because the platform release used here withdraws the
 128x64 two-port macro. The build makes a run-time copy of the ASAP7 platform
 without it.
 
-![The routed top: four slices along the south edge, the template SRAMs in the north band](runs/ipf_top_routed.png)
+![The routed top of the current build: four slices along the south edge, the template SRAMs in the north band](runs/rtl_change_top_routed.png)
 
 ## Status
+
+Both levels of the current RTL are laid out and signed off: `make THREADS=6
+signoff` in a fresh build of commit d3872fb, finished at commit 5e09c25
+(whose changes are records and documents only), read SIGNOFF PASS for
+`ipf_slice` (setup +4.7 ps at SS, hold +2.9 ps at FF) and for `ipf_top`
+(setup +8.1 ps, hold +5.2 ps) (runs/rtl_change_run.rst). Of the project's
+own target scripts in that run, 13 passed and 2 failed: check_insertion
+(clock insertion and the port-register window) and the slice's
+check_floorplan (utilization 52.8% against 52%). All three misses are in
+signoff/pending. Flat timing of the four routed slices in the routed top
+passed, with its forcing-path checks.
 
 The RTL was changed after release 1.0 for three faults that directed tests
 at the ports found (commits 367d51c, 0c654d6 and 95750c4). A frame behind a
@@ -26,43 +37,21 @@ leave while `tx_tready` was low, where the specification admits it within
 between `apb_clk` edges, so a master could take a partly zeroed word with
 an OKAY response. The bench's errors and resets runs check both and failed
 on the RTL before the change. The reset paths that force `rxN_tready` and
-`apb_pready` low through the synchronizers' asynchronous set are now timed
-by `scripts/flat_timing` with OpenSTA's preset and clear arcs enabled. The
-top's locked outline goal now reads the die (`die_width_um /
-die_height_um`) and passes (1.9896).
-
-The changed RTL has no finished layout of the top and no top sign-off
-yet. `make THREADS=6 signoff` of commit d3872fb in a fresh build
-(runs/rtl_change_run.rst) signed off the slice (SIGNOFF PASS, setup +4.7 ps
-at SS, hold +2.9 ps at FF), whose utilization of 52.8% misses the 52%
-target (signoff/pending). Its top routed with no global-route overflow
-(setup +39.2 ps at SS, hold +13.9 ps at FF at global route); the detailed
-route ended its 30 passes with 2 violations and the route fix's first round
-with none, and the route repair read setup +8.1 ps at SS and hold -2.9 ps at
-FF before the route ECO. The run was in its route ECO when this was
-recorded, so the top's final stage, hand-off views, sign-off, flat timing
-(with the new forcing-path checks) and check_insertion have not run on the
-changed RTL.
+`apb_pready` low through the synchronizers' asynchronous set are timed by
+`scripts/flat_timing` with OpenSTA's preset and clear arcs enabled. The
+top's locked outline goal reads the die (`die_width_um / die_height_um`)
+and passes (1.9896).
 
 Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8),
-on the RTL before the change. Its slice is signed off: its sign-off and its
-release run read SIGNOFF PASS. Its top is not signed off: its sign-off read
-SIGNOFF OPEN on the locked aspect-ratio goal alone, which was then written
-with figures that the sign-off command does not measure. Of the project's
-own target scripts, all pass but the clock-insertion check. The targets
-table below gives that run's figures unless a row says otherwise.
+on the RTL before the change. Its slice read SIGNOFF PASS and its top
+SIGNOFF OPEN on the aspect-ratio goal as then written. The current build
+replaces it; `runs/ipf_top_routed.png` and `runs/ipf_slice_routed.png` are
+release 1.0's pictures.
 
-The flow at the head of main differs from release 1.0 in its route ECO
-(pins by their exact names, DR-29, and the DRT-1231 retry, which ran for
-the first time in the current run), the slice's south port registers (a
-12 ps lead in place of 20 ps), the top's clock pin buffer, 12 routing
-threads, and the route fix's M3 blockage beside the low template SRAM
-(DR-31). On the RTL before the change, `make THREADS=6 signoff` of that
-flow built and signed off the slice in a fresh clone (runs/closure_run.rst,
-SIGNOFF PASS, setup +7.3 ps at SS, hold +5.4 ps at FF), and a top built on a
-copy of that run's build routed clean after the route fix's second round and
-reached its final stage with setup +16.0 ps at SS and hold +3.2 ps at FF
-(runs/route_fix_blockage.rst). That top's sign-off was not recorded.
+Every ECO and metal-fix stage of the flow ran in the current build: the
+top's route fix (its first round ended the detailed route's 2 violations),
+route repair, Vt ECO, slew split and route ECO, and the slice's route
+repair and route ECO. None is unneeded by the current layout.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
@@ -72,66 +61,70 @@ Closed:
   runs passes at both levels in CI, with coverage (100% of lines, 99.7% of
   branches) and mutants (top 30 of 30 and 20 of 20 in control logic, slice
   29 of 30 and 18 of 20).
-- Both levels placed, routed, repaired on their extracted routes and
-  streamed by `make signoff` in a fresh clone for release 1.0, with timing,
-  slew, IR drop, DRC, LVS (traced, as the kit has no deck), power and the
+- Both levels placed, routed, repaired on their extracted routes, streamed
+  and signed off by `make signoff` of the current RTL, with timing, slew,
+  IR drop, DRC, LVS (traced, as the kit has no deck), power and the
   hand-off views at both levels. Read back from the views, the top's setup
   and hold at SS equal sign-off's.
 
-Open (signoff/pending, and the work that is not yet run):
-- Layout and sign-off of the changed RTL at both levels (see above).
-- Clock insertion over the budgets of specification section 7 (release
-  1.0: 237.4 ps from the `core_clk` pin to the slice clock pins against
-  150 ps, 469.8 ps in all against 400 ps). The current flow's tree stage
-  read 176.1 ps and 404.9 ps on the placement estimate
-  (runs/closure_run.rst, section 3), still over both; no routed figure.
-- The port-register window (release 1.0: 31.7 ps at SS, 32.2 ps at FF
-  against 30 ps). The 12 ps south lead that read 19.8 ps and 21.8 ps in
-  its trial is now in the flow, but no routed top of the current flow has
-  been read by `scripts/check_insertion`.
-- The top's detailed route ends with a few violations on the low template
-  SRAM's west edge, and the route fix takes two rounds, 2 h 50 min at 12
-  threads, to end them (DR-30, DR-31).
+Open (signoff/pending, and known weaknesses):
+- Clock insertion over the budgets of specification section 7: at SS
+  224.5 ps from the `core_clk` pin to the slice clock pins against 150 ps,
+  250.5 ps in the slice against 250 ps, and 476.1 ps in all against
+  400 ps.
+- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps,
+  at `u_egress.evt_fragment`, which the slice tree clocks from a far leaf
+  buffer of two sinks.
+- Slice utilization 52.8% against 52%: the admission mend added 667 cells
+  to the synthesized slice, and the slice's die goal leaves 91 um2 where
+  109 um2 would be needed.
+- The route repair's setup figures come from OpenSTA's incremental update
+  after each Vt swap; with every arrival computed again, the slice's
+  +8.4 ps read -1.9 ps (runs/rtl_change_run.rst, section 2). The final
+  stage's extraction and sign-off give the figures that count.
 - A frame cut short with fragment payloads of 48 bytes or fewer can count
   its cut late, so admission behind it waits longer (specification 4.3).
-  The admission mend added 667 cells to the synthesized slice (19,710 to
-  20,377), and the one-context slice is checked only by a scratch
-  simulation, since the bench does not override parameters.
+  The one-context slice is checked only by a scratch simulation, since the
+  bench does not override parameters.
+- Three slice mutants survive (29 of 30 and 18 of 20), in code that the
+  RTL change did not touch.
+- The top's detailed route ends with a few violations on the low template
+  SRAM's west edge, which the route fix mends (DR-30, DR-31).
 - check_handoff compares shift-mode hold as a note only.
 
 ## Targets
 
-The targets are listed below with their measured values. "Final" is
-runs/final_run.rst (release 1.0), "closure" runs/closure_run.rst (the
-current flow, slice only) and "rebuild" runs/rebuild.rst. All three are of
-the RTL before the change above; the bench figures are unchanged on the
-changed RTL (999, 8 and 314 in CI).
+The targets are listed below with their measured values from the build of
+runs/rtl_change_run.rst ("current"); "release 1.0" is runs/final_run.rst,
+on the RTL before the change.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +2.2 ps, top +34.3 ps routed; flat +11.5 ps functional, +384.5 ps shift (final); slice +7.3 ps (closure) | sign-off slack, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +11.4 ps, top +5.0 ps routed, both modes; flat +11.2 ps in both modes (final); slice +5.4 ps (closure) | sign-off slack, scripts/flat_timing |
-| Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run (final, release) |
-| First input beat to first output beat | at most 10 cycles | 8 | bench, latency run (final, release) |
-| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run (final, release) |
-| Slice cells | about 22,000 | 19,702 synthesized, 22,465 routed (final) | runs/signoff.csv, scripts/check_slvt |
-| Top cells of its own | about 12,000 | 7,351 synthesized, 13,308 routed (final) | runs/signoff.csv, scripts/check_slvt |
-| Slice utilization | 52% on the routed slice | 51.4% (3,474 um2 with taps over 6,754 um2 of core less macros, final) | scripts/check_floorplan |
-| SLVT share of cells | at most 32% | slice 10.4%, top 11.5%, all 10.6% (final) | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.224% and 0.987%, sum 1.632% and 1.391%; top with each slice's load spread 0.800% and 0.702% (final) | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
-| Slew at every input pin | 320 ps | none over at either level; top worst 290.0 ps at SS (final) | sign-off electrical |
-| Power, typical workload | none | slice 63.3 mW, top 279.7 mW with its four slices (final) | sign-off power |
-| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 237.4 ps, 232.5 ps, 469.8 ps (final); tree stage of the current top 176.1 ps and 404.9 ps on the placement estimate (closure) | scripts/check_insertion |
-| Port registers about their mean | 30 ps | 31.7 ps at SS, 32.2 ps at FF (final) | scripts/check_insertion |
-| Store read cycle at SS | closes | read data +500.5 ps, read address +161.0 ps (routed, extracted, final) | scripts/report_store_read |
-| No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels (final) | scripts/check_no_128x64 |
-| Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band (final) | scripts/check_channels |
-| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2 (final); aspect_ratio 1.9896 (the locked goal, on the top of commit 367d51c placed by `make top`) | sign-off goals |
+| Clock `core_clk`, setup at SS | 943 ps | slice +4.7 ps, top +8.1 ps routed; flat +4.4 ps functional, +501.6 ps shift (current) | sign-off slack, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +2.9 ps, top +5.2 ps routed; flat +2.9 ps in both modes (current) | sign-off slack, scripts/flat_timing |
+| Reset forcing paths | `core_rst_n` to `rxN_tready` within 1,886 ps less the 380 ps output delay | 1,327.0 to 1,367.6 ps at SS; no path from `core_rst_n` to `apb_prdata` or `apb_pslverr` (current) | scripts/flat_timing |
+| Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run (current) |
+| First input beat to first output beat | at most 10 cycles | 8 | bench, latency run (current) |
+| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run (current) |
+| Slice cells | about 22,000 | 20,369 synthesized, 23,200 routed (current) | runs/signoff.csv, scripts/check_slvt |
+| Top cells of its own | about 12,000 | 7,365 synthesized, 14,368 routed (current) | runs/signoff.csv, scripts/check_slvt |
+| Slice utilization | 52% on the routed slice | 52.8% (3,569 um2 with taps over 6,754 um2 of core less macros, current); 51.4% (release 1.0) | scripts/check_floorplan |
+| SLVT share of cells | at most 32% | slice 9.8%, top 10.6%, all 9.9% (current) | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.229% and 0.991%, sum 1.636% and 1.394%; top with each slice's load spread 0.701% and 0.732% (current) | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
+| Slew at every input pin | 320 ps | none over at either level; worst slice 286.2 ps, top 317.2 ps, both at FF (current) | sign-off electrical |
+| Power, typical workload | none | slice 63.5 mW, top 280.7 mW with its four slices (current) | sign-off power |
+| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 224.5 ps, 250.5 ps, 476.1 ps (current); 237.4 ps, 232.5 ps, 469.8 ps (release 1.0) | scripts/check_insertion |
+| Port registers about their mean | 30 ps | 45.8 ps at SS, 36.0 ps at FF (current); 31.7 ps and 32.2 ps (release 1.0) | scripts/check_insertion |
+| Store read cycle at SS | closes | read data +471.3 ps, read address +27.3 ps (routed, extracted, current) | scripts/report_store_read |
+| No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels (current) | scripts/check_no_128x64 |
+| Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band (current) | scripts/check_channels |
+| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, aspect_ratio 1.9896 (current) | sign-off goals |
 
 With the sizing parameter at its planned value (two header contexts), both
-levels synthesize below their planned cell counts; routed, the slice is at
-its estimate and the top above it, mostly repeaters, slew and hold buffers
-(cell counts are estimates). Nothing was added or cut to reach them.
+levels synthesize below their planned cell counts; routed, the slice is
+about 5% above its estimate and the top above it, mostly repeaters, slew and
+hold buffers (cell counts are estimates). Nothing was added or cut to reach
+them.
 
 ## Hand-off views
 
