@@ -240,22 +240,26 @@ below.
        and check the edit
      - ``scripts/flat_timing`` and ``scripts/check_insertion``, which fail
        a session in which any register clock pin has no rising edge (0 of
-       19,964 on the routed top)
+       20,168 on the routed top of runs/rtl_change_run.rst)
    * - DR-27
      - On the routed build of runs/rebuild.rst the top tree reads 222.4 ps
        against 150 ps, the whole insertion 460.8 ps against 400 ps and each
        slice's port window 31.7 ps at SS (32.2 ps at FF) against 30 ps
      - Serious
-     - Open. Of three tree trials the best, a BUFx24 at the pin and a
-       slice branch one level shorter, takes the slice clock pins from
-       208.5 ps to 162.1 ps at the tree stage, still over the budget once
-       routed. A slice whose south port registers lead by 12 ps rather than
-       20 ps reads a window of 19.8 ps and passes its own sign-off. Both
-       are in the flow since commit 382115e; the closure run's top reads
-       176.1 ps at its tree stage, still over the budget, and has no
-       routed figure yet (runs/clock_insertion.rst, section 7)
+     - Open, and listed in ``signoff/pending``. Of three tree trials the
+       best, a BUFx24 at the pin and a slice branch one level shorter, takes
+       the slice clock pins from 208.5 ps to 162.1 ps at the tree stage. A
+       trial slice whose south port registers lead by 12 ps rather than
+       20 ps read a window of 19.8 ps (runs/clock_insertion.rst, section
+       7). Both are in the flow since commit 382115e. The routed build of
+       the changed RTL still reads 224.5 ps on the top tree, 250.5 ps on
+       the slice tree against 250 ps and 476.1 ps in all at SS. Its port
+       window reads 45.8 ps at SS and 36.0 ps at FF at
+       ``u_egress.evt_fragment``, which the slice tree clocks early from a
+       far leaf buffer of two sinks. Mending that sink needs the slice tree
+       built again and both levels laid out again
      - ``scripts/check_insertion``, with the budgets of the specification,
-       section 7
+       section 7 (runs/rtl_change_run.rst, section 4)
    * - DR-28
      - On the chained top the Vt ECO's faster launch clock gate moves the
        top's mean clock arrival and with it the register that the port
@@ -294,13 +298,16 @@ below.
        stopped). The route fix's rounds stop after 25 passes and take the
        nets within 1, 3 and 6 um of the markers. With the M3 blockage of
        DR-31, the route fix ended clean in its second round, on the
-       detailed route of the second placement; the detailed route itself
-       still ends with a few violations there. More room at the edges
+       detailed route of the second placement. On the top of the changed
+       RTL the detailed route still ended with 2 violations after 30
+       passes, and the route fix ended clean in its first round. More room
+       at the edges
        (the band raised from 8.64 um toward the specification's 10 um
        channel limit, or M8 opened to signals between its power straps)
        was not tried
      - Router counts, runs/final_run.rst (section 9), runs/closure_run.rst
-       (section 4), runs/trunk_trial.rst and runs/route_fix_blockage.rst
+       (section 4), runs/trunk_trial.rst, runs/route_fix_blockage.rst and
+       runs/rtl_change_run.rst (section 3)
    * - DR-31
      - On the low template SRAM's pin edge (x = 210.600 um) the last M3
        track stands exactly the M3 spacing from the SRAM, and a V2 there

@@ -90,8 +90,8 @@ memory macros, compares the ports of each timing model with the netlist and
 the LEF with the routed database, and times the top at SS with each mode's
 SDC as read and as written. That setup and hold must lie within 2 ps of
 sign-off, except the ``shift`` hold, which is not compared because sign-off
-and the views read the clock gates' CLK to GCLK arcs differently (31.314 ps
-at sign-off and 38.587 ps on the views in runs/final_run.rst). A missing
+and the views read the clock gates' CLK to GCLK arcs differently (34.855 ps
+at sign-off and 39.142 ps on the views in runs/rtl_change_run.rst). A missing
 tool, file or figure fails the check, and so does an OpenROAD session that
 crashes, times out after 30 minutes or ends without its verdict line.
 
@@ -114,7 +114,7 @@ The two are asynchronous, and the crossings between them are bounded at one
 Port budgets count from the mean clock arrival at the block's port
 registers, 610 in each slice and none at the top. The clocks of the packet
 buffer's read side and of the MAC must be balanced to that arrival.
-``scripts/check_insertion`` on the routed build of runs/final_run.rst
+``scripts/check_insertion`` on the routed build of runs/rtl_change_run.rst
 measured it in the ``func`` mode together with the figures that the
 specification, section 7, budgets, all listed below. Arrivals count from
 the ``core_clk`` pin and include the delay of the BUFx4 that
@@ -132,39 +132,48 @@ pin.
      - Worst pin
    * - Mean arrival at the port registers
      - Reference for the neighbours
-     - 424.1 to 431.8 ps
-     - 284.8 to 292.0 ps
-     - ``u_slice1`` earliest, ``u_slice2`` latest
+     - 449.1 to 456.2 ps
+     - 319.3 to 325.7 ps
+     - ``u_slice3`` earliest, ``u_slice0`` latest
    * - Top tree, ``core_clk`` pin to a slice clock pin
      - 150 ps at SS
-     - 237.4 ps
-     - 167.3 ps
-     - ``u_slice2/clkbuf_0_core_clk/A``
+     - 224.5 ps
+     - 171.3 ps
+     - ``u_slice0/clkbuf_0_core_clk/A``
    * - Slice tree, slice clock pin to a register
      - 250 ps at SS
-     - 232.5 ps
-     - 162.5 ps
-     - ``u_slice2/u_rewriter.out_header_mask[24]`` clock pin
+     - 250.5 ps
+     - 167.4 ps
+     - ``u_slice0/u_ingress.store_wr_data[253]`` clock pin at SS
    * - Whole insertion, to any ``core_clk`` clock pin
      - 400 ps at SS
-     - 469.8 ps
-     - 329.8 ps
-     - ``u_slice2/u_rewriter.out_header_mask[24]`` clock pin
+     - 476.1 ps
+     - 338.7 ps
+     - ``u_template_table.g_stage[49].stage_byte[5]`` clock pin at SS, a
+       slice register at FF
    * - Port window, largest offset from the slice's mean
      - 30 ps at SS and FF
-     - 31.7 ps
-     - 32.2 ps
-     - ``u_sliceN/u_egress.skid_valid`` clock pin, late
+     - 45.8 ps
+     - 36.0 ps
+     - ``u_sliceN/u_egress.evt_fragment`` clock pin, early
 
-The top tree, the whole insertion and the port window exceed their budgets
-and are open. The sign-off clock check of runs/final_run.rst, which judges
-each level's port registers against 47.15 ps, passes. The earliest port
-register of each slice is 9.8 ps before its mean at SS, and the eight clock
-gates on port paths, which are not judged, are clocked 108.4 ps before it.
+The top tree, the slice tree, the whole insertion and the port window exceed
+their budgets. These misses are open and listed in ``signoff/pending``
+(section 8). The register ``u_egress.evt_fragment`` takes ``tx_tready``
+through three gates and is clocked from a leaf buffer of two sinks
+(``clkbuf_3_3_0_clock_free_3_far2``) on the root of the branch
+``clock_free_3``, which the slice's tree builder split off and did not
+balance. The latest port register of each slice is 10.8 ps after its mean
+at SS, and the eight clock gates on port paths, which are not judged, are
+clocked 123.4 to 123.5 ps before it. The sign-off clock check measures each
+level's port registers from the mean arrival at all of that level's
+registers and allows 47.15 ps. It passes with 27.8 ps in the slice and
+6.9 ps at the top at SS.
 
-The 87 APB port registers are clocked at a mean of 86.8 ps after the
-``apb_clk`` pin at SS, 65.3 ps at TT and 54.7 ps at FF, and none is more
-than 3.7 ps from that mean (sign-off clock check of runs/final_run.rst).
+The ``apb_clk`` tree reaches its 95 registers at a mean of 76.4 ps after
+the pin at SS, 57.6 ps at TT and 48.7 ps at FF, and none of the 86 APB port
+registers is more than 4.6 ps from that mean (sign-off clock check of
+runs/rtl_change_run.rst).
 
 3. Resets
 =========
@@ -317,8 +326,8 @@ slices, whose routing stops at M6. M8 and M9 carry power alone.
 
 The supply pins are the M9 straps of the top, 2 um wide with one of each
 rail every 6 um, running from y = 1.071 to 206.289 um.
-``flow/common/handoff_lef.tcl`` run on the routed top of runs/final_run.rst
-writes 68 VDD and 69 VSS straps. The
+``flow/common/handoff_lef.tcl`` run on the routed top of
+runs/rtl_change_run.rst writes 68 VDD and 69 VSS straps. The
 slices' supply pins are on M6, under the top's grid.
 
 The supplies are assumed to enter through a flip-chip bump array on M9,
@@ -335,7 +344,7 @@ generated again and the top's IR analysis run again.
 
 The static drop limit of 2% of the supply a rail is shared as 0.5% inside
 a slice and 1.5% at the top, because the drops of the two levels add. The
-figures of runs/final_run.rst (commit 66b140e flow) are listed below, the
+figures of runs/rtl_change_run.rst are listed below, the
 levels from the sign-off IR check, the sum from ``scripts/check_ir_sum``
 and the spread load from ``scripts/check_top_ir``, both run by
 ``make signoff`` after the sign-off command.
@@ -353,25 +362,26 @@ and the spread load from ``scripts/check_top_ir``, both run by
      - 0.404%
    * - ``ipf_top``, fed at the bump points
      - 1.5%
-     - 1.224%
-     - 0.987%
+     - 1.229%
+     - 0.991%
    * - Sum
      - 2%
-     - 1.632%
-     - 1.391%
+     - 1.636%
+     - 1.394%
    * - ``ipf_top``, each slice's load spread over its supply straps
      - 1.5%
-     - 0.800%
-     - 0.702%
+     - 0.701%
+     - 0.732%
 
-The worst top drops lie over the slices, 8.57 mV of VDD in ``u_slice0``
-and 6.91 mV of VSS in ``u_slice2``.
+The worst top drops lie over the slices, 8.60 mV of VDD in ``u_slice0``
+and 6.94 mV of VSS in ``u_slice2``.
 
 6.3 Power
 ---------
 
-The sign-off power check of runs/final_run.rst read 63.3 mW for each slice
-and 279.7 mW for the top, the four slices included at 63.25 mW each. The
+The sign-off power check of runs/rtl_change_run.rst read 63.5 mW for each
+slice and 280.7 mW for the top, which counts its four slices at that figure.
+The
 figures are taken at TT in the ``func`` mode on the bench's workload run
 (``+test=workload``), in which a slice sends 999 egress beats per 1,000
 cycles. The activity comes from a simulation without cell delays and
@@ -386,8 +396,8 @@ stitched in placement into 18 chains, none of which crosses a clock, and
 the synchronizer stages are not scanned. Chain n enters at ``scan_in[n]``
 and leaves at ``scan_out[n]``. SDFH has only QN, so every stage inverts and
 a chain of odd length delivers the complement of what was shifted in. The
-chains of the build of runs/final_run.rst are listed below from the flow's
-chain reports.
+chains of the build of runs/rtl_change_run.rst are listed below from the
+flow's chain reports.
 
 .. list-table::
    :header-rows: 1
@@ -396,14 +406,14 @@ chain reports.
      - Shift clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 4N and 4N+2, in ``u_sliceN``
+   * - 4N, 4N+1 and 4N+2, in ``u_sliceN``
      - ``core_clk``
-     - 1,127 each
-     - Inverted
-   * - 4N+1 and 4N+3, in ``u_sliceN``
-     - ``core_clk``
-     - 1,128 each
+     - 1,140 each
      - True
+   * - 4N+3, in ``u_sliceN``
+     - ``core_clk``
+     - 1,141
+     - Inverted
    * - 16, top
      - ``core_clk``
      - 1,782
@@ -415,16 +425,24 @@ chain reports.
 
 The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
 clocks at 10 ns. ``scan_en`` also drives the SE pin of every clock gate.
-In runs/final_run.rst, ``scripts/check_scan_shift`` shifted a pattern through
-all 18 chains of the routed netlists and passed, and ``scripts/flat_timing``
-read +384.5 ps of shift setup at SS and +11.2 ps of shift hold at FF.
+In runs/rtl_change_run.rst, ``scripts/check_scan_shift`` shifted a pattern
+through all 18 chains of the routed netlists and passed, and
+``scripts/flat_timing`` read +501.6 ps of shift setup at SS and +2.9 ps of
+shift hold at FF.
 
 8. Estimates and open items
 ===========================
 
-The clock insertion figures of section 2.2 and the bump map of section 6.1
-are open. The other items that are estimated, unchecked or open on the
-build of runs/final_run.rst (commit 66b140e flow) are listed below.
+The current build is that of runs/rtl_change_run.rst, on the RTL after the
+admission and APB error-response changes. Two of the project's own checks
+fail on it: ``scripts/check_insertion`` on the clock insertion and port
+window of section 2.2, and ``scripts/check_floorplan`` on the slice's
+utilization, which reads 52.8% of the core less macros (3,569 um2 of
+6,754 um2) against at most 52%. These misses are open and listed in
+``signoff/pending`` (``clock_insertion``, ``port_window`` and
+``slice_utilization``), and the bump map of section 6.1 is open as well. The
+other items that are estimated, unchecked or open on this build are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -443,19 +461,20 @@ build of runs/final_run.rst (commit 66b140e flow) are listed below.
    * - Top timing on the slice abstract
      - Sign-off and the top's timing models see each slice through its
        timing model. Flat timing of both netlists with both SPEFs passes at
-       SS and FF in both modes (functional setup +11.5 ps at SS, hold
-       +11.2 ps at FF, ``scripts/flat_timing``). TT is not timed flat
+       SS and FF in both modes (functional setup +4.4 ps at SS, hold
+       +2.9 ps at FF, ``scripts/flat_timing``). TT is not timed flat
    * - Top electrical
      - No pin over the 320 ps transition limit at SS, TT or FF in either
-       mode, the worst 290.0 ps at SS and 292.9 ps at FF (``_07187_/A1``)
+       mode, the worst 299.7 ps at SS and 317.2 ps at FF
+       (``split_buffer5081/A``)
    * - Sign-off verdicts
-     - ``ipf_slice`` reads SIGNOFF PASS with 28 checks passed. ``ipf_top``
-       reads SIGNOFF OPEN with 29 checks passed. Its goals check is open
-       (signoff/pending), because the locked aspect-ratio goal names
-       figures that the sign-off command does not measure, and its release
-       run fails on that goal alone
+     - ``ipf_slice`` reads SIGNOFF PASS with 28 checks passed and
+       ``ipf_top`` SIGNOFF PASS with 30 checks passed, the goals check with
+       its locked aspect ratio (1.9896) included. Both ran with
+       ``--record``, not as release runs
    * - Margins
-     - Slice setup +2.2 ps at SS and top hold +5.0 ps at FF at sign-off
+     - Slice setup +4.7 ps at SS and hold +2.9 ps at FF, top setup +8.1 ps
+       at SS and hold +5.2 ps at FF, at sign-off
    * - Insertion in the ``shift`` mode
      - Complete. ``scripts/check_insertion`` reads the clock gates' CLK to
        GCLK arcs without their conditions, so no clock pin is left out, and
@@ -464,9 +483,11 @@ build of runs/final_run.rst (commit 66b140e flow) are listed below.
      - Only the ``func`` and ``shift`` modes are constrained, and capture
        with ``test_mode`` at 1 is not timed
 
-The views of that build were written by ``make handoff`` at commit 66b140e,
-on a top built with repeater chains to the slices from placement on, the
-final power grid before placement, and a slew split and a route ECO after
-the Vt ECO (runs/final_run.rst). ``scripts/check_handoff`` passed on them,
-with the top's functional setup (34.332 ps) and hold (31.314 ps) at SS
-equal to sign-off's.
+The build was made at commit d3872fb and finished at commit 5e09c25, whose
+changes from it are records and documents only. The top was built with its
+route fix, route repair, Vt ECO, slew split and route ECO, and the slice
+with its route repair and route ECO (runs/rtl_change_run.rst). Its views
+were written by ``make handoff`` at commit 5e09c25, and ``manifest.txt``
+marks two files of the work tree as differing from that commit.
+``scripts/check_handoff`` passed on the views, with the top's functional
+setup (8.128 ps) and hold (34.855 ps) at SS equal to sign-off's.
