@@ -254,10 +254,10 @@ below.
        7). Both are in the flow since commit 382115e. The routed build of
        the changed RTL still reads 224.5 ps on the top tree, 250.5 ps on
        the slice tree against 250 ps and 476.1 ps in all at SS. Its port
-       window reads 45.8 ps at SS and 36.0 ps at FF at
-       ``u_egress.evt_fragment``, which the slice tree clocks early from a
-       far leaf buffer of two sinks. Mending that sink needs the slice tree
-       built again and both levels laid out again
+       window reads 45.8 ps at SS and 36.0 ps at FF, with the registers
+       that ``tx_tready`` reaches through logic now clocked early
+       (``u_egress.evt_fragment`` 45.8 ps before the mean). Any mend needs
+       the slice tree built again and both levels laid out again
      - ``scripts/check_insertion``, with the budgets of the specification,
        section 7 (runs/rtl_change_run.rst, section 4)
    * - DR-28

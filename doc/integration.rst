@@ -159,11 +159,11 @@ pin.
 
 The top tree, the slice tree, the whole insertion and the port window exceed
 their budgets. These misses are open and listed in ``signoff/pending``
-(section 8). The register ``u_egress.evt_fragment`` takes ``tx_tready``
-through three gates and is clocked from a leaf buffer of two sinks
-(``clkbuf_3_3_0_clock_free_3_far2``) on the root of the branch
-``clock_free_3``, which the slice's tree builder split off and did not
-balance. The latest port register of each slice is 10.8 ps after its mean
+(section 8). The earliest port registers are those that ``tx_tready``
+reaches through logic (``u_egress.evt_fragment``, ``evt_frame``,
+``evt_abort``, ``skid_valid`` and ``main_valid``, 30.1 to 45.8 ps before
+the mean at SS), which are clocked from the slice's free branches. The
+latest port register of each slice is 10.8 ps after its mean
 at SS, and the eight clock gates on port paths, which are not judged, are
 clocked 123.4 to 123.5 ps before it. The sign-off clock check measures each
 level's port registers from the mean arrival at all of that level's

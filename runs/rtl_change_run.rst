@@ -281,15 +281,24 @@ The forcing paths to rxN_tready are held to 1,506 ps: the 1,886 ps bound
 of core_rst_n from the pin (integration notes, section 4) less the 380 ps
 output delay of rxN_tready in the top's functional constraints.
 
-The port window's worst register, u_egress.evt_fragment, takes tx_tready
-through three gates and is clocked from a leaf buffer of two sinks
-(clkbuf_3_3_0_clock_free_3_far2) hung straight on the branch root of
-clock_free_3, 177 ps after the slice clock pin at SS, where
-u_egress.skid_valid, on a full leaf of clock_free_1, is clocked 192 ps
-after it (timing of the final slice alone, read in a scratch session). The
-tree builder split that far sink off and did not balance it. The release
-1.0 slice's worst port registers were u_egress.skid_valid and main_valid at
-31.7 ps.
+The port window's earliest registers are the egress registers that
+tx_tready reaches through logic, on the slice's free clock branches::
+
+    -45.8  u_slice0/u_egress.evt_fragment$_SDFF_PP0_/CLK
+    -45.8  u_slice0/u_egress.evt_frame$_SDFF_PP0_/CLK
+    -43.2  u_slice0/u_egress.evt_abort$_SDFF_PP0_/CLK
+    -30.2  u_slice0/u_egress.skid_valid$_SDFFE_PP0P_/CLK
+    -30.1  u_slice0/u_egress.main_valid$_SDFFE_PP0P_/CLK
+    +10.8  u_slice0/u_egress.main_data[255]$_DFF_P_/CLK
+
+evt_fragment and evt_frame are the only sinks of
+clkbuf_3_3_0_clock_free_3_far2, a leaf copy that the flow's wide-leaf split
+(clock_tree.tcl) hung on the root net of clock_free_3. In the final slice
+timed alone (a scratch session) evt_fragment is clocked 177 ps after the
+slice clock pin at SS and skid_valid, on a leaf of clock_free_1, 192 ps.
+In release 1.0 the same kind of registers stood after the mean (-9.8 to
++31.7 ps on the build of runs/rebuild.rst); why the free branches now
+stand before it was not read.
 
 5. Not run
 ----------

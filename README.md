@@ -72,9 +72,11 @@ Open (signoff/pending, and known weaknesses):
   224.5 ps from the `core_clk` pin to the slice clock pins against 150 ps,
   250.5 ps in the slice against 250 ps, and 476.1 ps in all against
   400 ps.
-- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps,
-  at `u_egress.evt_fragment`, which the slice tree clocks from a far leaf
-  buffer of two sinks.
+- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps.
+  The registers reached from `tx_tready` through logic now stand before
+  the mean (`u_egress.evt_fragment` and `evt_frame` at -45.8 ps,
+  `evt_abort` -43.2 ps, `skid_valid` and `main_valid` -30.2 ps), where
+  release 1.0 had them after it; why the free branches moved was not read.
 - Slice utilization 52.8% against 52%: the admission mend added 667 cells
   to the synthesized slice, and the slice's die goal leaves 91 um2 where
   109 um2 would be needed.
