@@ -297,8 +297,99 @@ clkbuf_3_3_0_clock_free_3_far2, a leaf copy that the flow's wide-leaf split
 timed alone (a scratch session) evt_fragment is clocked 177 ps after the
 slice clock pin at SS and skid_valid, on a leaf of clock_free_1, 192 ps.
 In release 1.0 the same kind of registers stood after the mean (-9.8 to
-+31.7 ps on the build of runs/rebuild.rst); why the free branches now
-stand before it was not read.
++31.7 ps on the build of runs/rebuild.rst).
+
+The branch report of the tree stage, on the placement estimate, is set
+below beside the same report run in a scratch session on the final slice
+with its extraction (report_branches of flow/common/clock_util.tcl), as
+mean clock arrival at SS from the slice clock pin. At the tree stage every
+branch lay within 223.4 to 240.1 ps. Once routed, five branches (three
+clock gates, the south port group and clock_free_0) came 19 to 26 ps later,
+while clock_free_1 to clock_free_3, which hold the early egress registers,
+came 5 to 14 ps earlier. The port registers' mean follows the late
+branches, which hold most of them (the main_data registers and the
+registers of the rx pins), so the free branches end before it. The balancing step works
+on the tree stage's estimate and cannot see this. Why the routes of those
+five branches are slower than estimated was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Tree stage (ps)
+     - Final (ps)
+     - Change (ps)
+   * - u_header_ctx.gen_ctx[0].u_gate.u_icg
+     - 680
+     - 228.5
+     - 225.1
+     - -3.4
+   * - u_header_ctx.gen_ctx[1].u_gate.u_icg
+     - 680
+     - 230.7
+     - 228.5
+     - -2.2
+   * - u_rewriter.u_header_gate.u_icg
+     - 256
+     - 237.2
+     - 249.4
+     - +12.2
+   * - u_packer.u_residue_gate.u_icg
+     - 240
+     - 226.9
+     - 233.9
+     - +7.0
+   * - u_packer.u_line_gate.u_icg
+     - 256
+     - 233.2
+     - 237.1
+     - +3.9
+   * - u_egress.u_skid_gate.u_icg
+     - 291
+     - 226.9
+     - 251.6
+     - +24.7
+   * - u_egress.u_main_gate.u_icg
+     - 291
+     - 234.8
+     - 254.1
+     - +19.3
+   * - u_ingress.u_write_gate.u_icg
+     - 263
+     - 239.4
+     - 265.6
+     - +26.2
+   * - clock_port_north_buffer
+     - 548
+     - 223.4
+     - 223.7
+     - +0.3
+   * - clock_free_3_buffer
+     - 82
+     - 229.8
+     - 221.6
+     - -8.2
+   * - clock_free_2_buffer
+     - 235
+     - 240.1
+     - 226.2
+     - -13.9
+   * - clock_free_0_buffer
+     - 333
+     - 229.6
+     - 254.6
+     - +25.0
+   * - clock_port_south_buffer
+     - 311
+     - 226.2
+     - 251.2
+     - +25.0
+   * - clock_free_1_buffer
+     - 97
+     - 230.6
+     - 225.3
+     - -5.3
 
 5. Not run
 ----------

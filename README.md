@@ -76,7 +76,10 @@ Open (signoff/pending, and known weaknesses):
   The registers reached from `tx_tready` through logic now stand before
   the mean (`u_egress.evt_fragment` and `evt_frame` at -45.8 ps,
   `evt_abort` -43.2 ps, `skid_valid` and `main_valid` -30.2 ps), where
-  release 1.0 had them after it; why the free branches moved was not read.
+  release 1.0 had them after it. Routed, the branches holding most port
+  registers came 19 to 26 ps later than the tree stage estimated and the
+  free branches 5 to 14 ps earlier (runs/rtl_change_run.rst, section 4);
+  why those routes are slower than estimated was not read.
 - Slice utilization 52.8% against 52%: the admission mend added 667 cells
   to the synthesized slice, and the slice's die goal leaves 91 um2 where
   109 um2 would be needed.
