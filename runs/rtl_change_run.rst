@@ -309,8 +309,14 @@ while clock_free_1 to clock_free_3, which hold the early egress registers,
 came 5 to 14 ps earlier. The port registers' mean follows the late
 branches, which hold most of them (the main_data registers and the
 registers of the rx pins), so the free branches end before it. The balancing step works
-on the tree stage's estimate and cannot see this. Why the routes of those
-five branches are slower than estimated was not read.
+on the tree stage's estimate and cannot see this. The global route's
+estimate, taken in the same way from the slice's global-route database
+with the stage's own layer adjustments, does not predict it either: it
+puts every branch 4 to 39 ps later than the tree stage, in another order
+(clock_free_2 at 262.7 ps, 36 ps after its final figure). So only the
+extracted routes show the window, and a balancing step would have to work
+on them. Why the routes of those five branches are slower than estimated
+was not read.
 
 .. list-table::
    :header-rows: 1
@@ -318,76 +324,91 @@ five branches are slower than estimated was not read.
    * - Branch
      - Sinks
      - Tree stage (ps)
+     - Global route (ps)
      - Final (ps)
-     - Change (ps)
+     - Final less tree stage (ps)
    * - u_header_ctx.gen_ctx[0].u_gate.u_icg
      - 680
      - 228.5
+     - 243.3
      - 225.1
      - -3.4
    * - u_header_ctx.gen_ctx[1].u_gate.u_icg
      - 680
      - 230.7
+     - 247.4
      - 228.5
      - -2.2
    * - u_rewriter.u_header_gate.u_icg
      - 256
      - 237.2
+     - 253.6
      - 249.4
      - +12.2
    * - u_packer.u_residue_gate.u_icg
      - 240
      - 226.9
+     - 253.3
      - 233.9
      - +7.0
    * - u_packer.u_line_gate.u_icg
      - 256
      - 233.2
+     - 272.3
      - 237.1
      - +3.9
    * - u_egress.u_skid_gate.u_icg
      - 291
      - 226.9
+     - 251.9
      - 251.6
      - +24.7
    * - u_egress.u_main_gate.u_icg
      - 291
      - 234.8
+     - 259.8
      - 254.1
      - +19.3
    * - u_ingress.u_write_gate.u_icg
      - 263
      - 239.4
+     - 260.1
      - 265.6
      - +26.2
    * - clock_port_north_buffer
      - 548
      - 223.4
+     - 242.6
      - 223.7
      - +0.3
    * - clock_free_3_buffer
      - 82
      - 229.8
+     - 233.4
      - 221.6
      - -8.2
    * - clock_free_2_buffer
      - 235
      - 240.1
+     - 262.7
      - 226.2
      - -13.9
    * - clock_free_0_buffer
      - 333
      - 229.6
+     - 249.0
      - 254.6
      - +25.0
    * - clock_port_south_buffer
      - 311
      - 226.2
+     - 244.9
      - 251.2
      - +25.0
    * - clock_free_1_buffer
      - 97
      - 230.6
+     - 241.6
      - 225.3
      - -5.3
 
