@@ -247,7 +247,6 @@ module ipf_header_ctx #(
     wire [14:0] out_frag_v4 = mtu[14:0] + e_tail_less;
     wire [14:0] out_frag_v6 = mtu_down[14:0] + e_less32;
 
-    wire [13:0] first_payload = frag ? payload_len : frame_len;
     wire [15:0] first_len     = is6 ? (frag ? len_frag_v6 : {2'd0, frame_len}) : (frag ? len_frag_v4 : len_fit_v4);
     wire [14:0] first_out     = frag ? (is6 ? out_frag_v6 : out_frag_v4) : out_fit;
 
@@ -333,7 +332,6 @@ module ipf_header_ctx #(
             reg  [15:0]  ctx_first_len;
             reg  [31:0]  ctx_first_hc;
             reg  [14:0]  ctx_first_out;
-            reg  [13:0]  ctx_first_payload;
 
             reg          ctx_alloc_bit;
             reg          ctx_parsed;
@@ -369,7 +367,6 @@ module ipf_header_ctx #(
                 ctx_first_len     <= first_len;
                 ctx_first_hc      <= first_hc;
                 ctx_first_out     <= first_out;
-                ctx_first_payload <= first_payload;
             end
 
             // Frame state
@@ -432,7 +429,7 @@ module ipf_header_ctx #(
             assign all_first_len[16*index +: 16]     = ctx_first_len;
             assign all_first_hc[32*index +: 32]      = ctx_first_hc;
             assign all_first_out[15*index +: 15]     = ctx_first_out;
-            assign all_first_payload[14*index +: 14] = ctx_first_payload;
+            assign all_first_payload[14*index +: 14] = ctx_frag ? ctx_payload_len : ctx_frame_len;
             assign all_parsed[index]                 = ctx_parsed;
             assign ctx_alloc[index]                  = ctx_alloc_bit;
             assign ctx_drop[index]                   = ctx_parsed & ctx_drop_bit;
