@@ -49,11 +49,11 @@ module ipf_planner #(
     output reg  [2:0]              next_rotate,
     output reg  [1:0]              next_hold,
     output reg  [15:0]             next_len,
-    output reg  [15:0]             next_fo,
+    output wire [15:0]             next_fo,
     output reg  [31:0]             next_hc,
     output reg  [14:0]             next_out,
     output reg  [14:0]             next_line_left,
-    output reg  [9:0]              next_line_index,
+    output wire [9:0]              next_line_index,
     output reg  [7:0]              next_line_addr,
     output reg  [13:0]             next_end,
 
@@ -135,15 +135,18 @@ module ipf_planner #(
             next_rotate     <= plan_shift[2:0];
             next_hold       <= plan_shift[4:3];
             next_len        <= stored_is6 ? 16'd8 + {2'd0, plan_payload} : {10'd0, stored_ip_len} + {2'd0, plan_payload};
-            next_fo         <= stored_is6 ? {plan_offset, 2'b00, ~plan_last} : {stored_fo_top, ~plan_last, plan_offset};
             next_hc         <= plan_hc;
             next_out        <= {8'd0, stored_hdr_len} + {1'b0, plan_payload} - 15'd32;
             next_line_left  <= {10'd0, base_start[4:0]} + {1'b0, plan_payload};
-            next_line_index <= {1'b0, base_start[13:5]};
             next_line_addr  <= stored_base + base_start[12:5];
             next_end        <= base_start + plan_payload;
         end
     end
+
+    // The offset and line index are read from the base while a plan is
+    // held, because the base only moves when the plan is taken.
+    assign next_fo         = stored_is6 ? {plan_offset, 2'b00, ~next_last} : {stored_fo_top, ~next_last, plan_offset};
+    assign next_line_index = {1'b0, base_start[13:5]};
 
     // ------------------------------------------------------------------------
     // Packet walk
