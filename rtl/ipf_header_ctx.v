@@ -89,16 +89,18 @@ module ipf_header_ctx #(
     reg         rsp_valid_q;
     reg [1:0]   rsp_tag_q;
     reg [31:0]  rsp_id_q;
-    reg [511:0] rsp_data_q;
+    reg [495:0] rsp_data_q;
     reg [1:0]   slice_id_q;
     reg         pending;
 
     // The slice number is static but arrives late from the top, so it is
-    // registered before the tag compare.
+    // registered before the tag compare. Template bytes 62 and 63 are never
+    // sent and are not kept, because an accepted header ends by byte 62 and
+    // a longer IPv6 header has fragment header fields there.
     always @(posedge clk) begin
         rsp_tag_q  <= tpl_rsp_tag;
         rsp_id_q   <= tpl_rsp_id;
-        rsp_data_q <= tpl_rsp_data;
+        rsp_data_q <= tpl_rsp_data[495:0];
         slice_id_q <= cfg_slice_id;
     end
 
@@ -124,7 +126,7 @@ module ipf_header_ctx #(
     // Parse
     // ------------------------------------------------------------------------
     function [15:0] word_at;
-        input [511:0] data;
+        input [495:0] data;
         input integer index;
         begin
             word_at = {data[8*index +: 8], data[8*index + 8 +: 8]};
@@ -140,7 +142,7 @@ module ipf_header_ctx #(
 
     // Word at offset k from the IP header, for the three Ethernet lengths
     function [15:0] ip_word;
-        input [511:0] data;
+        input [495:0] data;
         input [2:0]   e_sel;
         input integer offset;
         begin
@@ -153,7 +155,7 @@ module ipf_header_ctx #(
     // Fit test I + L <= MTU for one Ethernet length, as MTU - L >= I for
     // both IP versions, selected by the EtherType
     function fits_at;
-        input [511:0] data;
+        input [495:0] data;
         input [13:0]  len;
         input integer start;
         reg   [16:0]  room_v4;
@@ -318,7 +320,7 @@ module ipf_header_ctx #(
             wire status_here = status_ctx == index;
             wire context_clk;
 
-            reg  [511:0] template;
+            reg  [495:0] template;
             reg  [31:0]  id;
             reg  [2:0]   ctx_e_sel;
             reg          ctx_is6;
@@ -415,7 +417,7 @@ module ipf_header_ctx #(
                 end
             end
 
-            assign all_template[512*index +: 512]    = template;
+            assign all_template[512*index +: 512]    = {16'd0, template};
             assign all_id[32*index +: 32]            = id;
             assign all_e_sel[3*index +: 3]           = ctx_e_sel;
             assign all_is6[index]                    = ctx_is6;

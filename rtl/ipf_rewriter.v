@@ -129,7 +129,8 @@ module ipf_rewriter (
             wire [8:0] field_e18;
             wire [8:0] field_e22;
 
-            if (position < 64) begin : gen_template
+            // The contexts keep template bytes 0 to 61
+            if (position < 62) begin : gen_template
                 assign template_byte = ctx_template[8*position +: 8];
             end else begin : gen_beyond
                 assign template_byte = 8'h00;
