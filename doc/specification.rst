@@ -242,8 +242,9 @@ The units of a slice are listed below in data-flow order.
      - Registers the beat at the pins, checks ``tkeep`` and length, writes
        lines into the store and issues the template request
    * - ``ipf_header_ctx``
-     - Holds ``NUM_CONTEXTS`` header contexts (template, identification,
-       parsed descriptor)
+     - Holds ``NUM_CONTEXTS`` header contexts (template bytes 0 to 61,
+       identification, parsed descriptor), since an accepted header ends by
+       byte 62
    * - ``ipf_planner``
      - Plans one packet a cycle: payload length, offset, MF, first store
        line and rotate amount; admits the next frame
