@@ -16,6 +16,13 @@ if {[file exists $root/flow/$level/pre_place.tcl]} {
     source $root/flow/$level/pre_place.tcl
 }
 
+# The timing-driven placement keeps the resizer's buffers, and the
+# scan-enable tree is built by hand once the flops are placed
+if {[info exists scan_enable_fanout]} {
+    set scan_enable_net [get_nets [[[[ord::get_db_block] findBTerm $scan_enable] getNet] getName]]
+    set_dont_touch $scan_enable_net
+}
+
 global_placement -density $place_density -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
 
@@ -91,6 +98,16 @@ foreach tie $ties {
     }
 }
 puts "global_place: $tie_count tie cells added"
+
+# ----------------------------------------------------------------------------
+# Scan-enable tree
+# ----------------------------------------------------------------------------
+
+if {[info exists scan_enable_fanout]} {
+    unset_dont_touch $scan_enable_net
+    build_scan_enable_tree $scan_enable $scan_enable_fanout $scan_enable_leaf $scan_enable_branch \
+        [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair

@@ -323,3 +323,56 @@ proc clock_driver {iterm} {
     }
     error "restitch: [[$iterm getInst] getName] has an undriven clock"
 }
+
+# Scan-enable tree: the enable pins in serpentine groups, each group behind a
+# buffer at its centroid, then the buffers in groups again until one group is
+# left on the port's net. The resizer had buffered the net as chains of 174
+# BUFx16f, 56 um2 of the slice.
+proc build_scan_enable_tree {port_name fanout leaf_master branch_master band_height} {
+    set block [ord::get_db_block]
+    set net   [[$block findBTerm $port_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set master_name $leaf_master
+    set level 0
+    set count 0
+    while {[llength $loads] > $fanout} {
+        set master [[ord::get_db] findMaster $master_name]
+        set pin_of {}
+        foreach iterm $loads {
+            dict set pin_of [$iterm getInst] $iterm
+        }
+        set ordered [serpentine [dict keys $pin_of] $band_height]
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+            set group  [lrange $ordered $first [expr {$first + $fanout - 1}]]
+            set name   scan_enable_${level}_[expr {$first / $fanout}]
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            set x 0
+            set y 0
+            foreach inst $group {
+                set iterm [dict get $pin_of $inst]
+                $iterm disconnect
+                $iterm connect $branch
+                lassign [$inst getLocation] inst_x inst_y
+                set x [expr {$x + $inst_x}]
+                set y [expr {$y + $inst_y}]
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+            incr count
+        }
+        set loads $next
+        set master_name $branch_master
+        incr level
+    }
+    puts "scan_stitch: $count buffers in $level levels of the $port_name tree"
+}

@@ -80,6 +80,12 @@ set scan_buffer     BUFx2_ASAP7_75t_L
 # of this height in um
 set scan_band       10.0
 
+# The enable net is buffered by hand, 24 pins to a BUFx4 and 24 of those to a
+# BUFx8, before the electrical repair
+set scan_enable_fanout 24
+set scan_enable_leaf   BUFx4_ASAP7_75t_R
+set scan_enable_branch BUFx8_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
