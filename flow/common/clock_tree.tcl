@@ -159,6 +159,12 @@ estimate_parasitics -placement
 
 # Gated branches are brought to the latest branch of the trunk, then the top's
 # own trunk to the slices, whose registers lie behind their clock insertion.
+# Far branches first get trunk buffers of their own, and early leaves their
+# delay
+if {[info exists clock_tap_reach]} {
+    tap_far_branches $trunk $clock_tap_reach
+    balance_leaves $trunk $clock_delay_buffer $clock_balance_step
+}
 balance_branches $trunk $clock_delay_buffer $clock_balance_step $clock_port_lead
 if {[llength $block_masters] > 0} {
     balance_blocks [[$block findInst clock_slices_buffer] findITerm A] \

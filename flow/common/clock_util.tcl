@@ -424,6 +424,75 @@ proc balance_branches {trunk delay_master step lead} {
     puts [format "clock_tree: %d delay buffers balance %d branches to %.1f ps" $added [llength $branches] $target]
 }
 
+# A leaf that drives few registers, such as the far copy of a split leaf,
+# comes early against the rest of its branch, which the branch balancing
+# cannot see. Delay buffers at its input bring it to its branch's mean.
+proc balance_leaves {trunk delay_master step} {
+    set added 0
+    foreach branch [trunk_branches $trunk] {
+        lassign $branch input sinks
+        set branch_mean [lindex [mean_arrival $sinks] 0]
+        set gate   [$input getInst]
+        set output [$gate findITerm [expr {[is_gate $gate] ? "GCLK" : "Y"}]]
+        foreach leaf [leaf_buffers [$output getNet]] {
+            set leaf_mean [lindex [mean_arrival [tree_sinks [[$leaf findITerm Y] getNet]]] 0]
+            set count [expr {int(floor(($branch_mean - $leaf_mean) / $step + 0.5))}]
+            for {set i 0} {$i < $count} {incr i} {
+                delay_pin [$leaf findITerm A] $delay_master
+            }
+            incr added [expr {max($count, 0)}]
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock_tree: $added delay buffers in front of early leaves"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The tree's trunk buffers drive the branch inputs over wires of up to 45 um.
+# Routed, such a net of eight sinks took its far sinks 19 to 23 ps later than
+# the placement estimate, because its route ran around the store as a chain. A branch input farther than the reach from its trunk buffer gets a
+# copy of that buffer beside it, so that the long wire is a net of two pins,
+# which routes as estimated.
+proc tap_far_branches {trunk reach} {
+    set block [ord::get_db_block]
+    set reach [um $reach]
+    set added 0
+    foreach branch [trunk_branches $trunk] {
+        set pin    [lindex $branch 0]
+        set driver [net_driver [$pin getNet]]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            continue
+        }
+        set trunk_buffer [$driver getInst]
+        lassign [$trunk_buffer getLocation] driver_x driver_y
+        lassign [[$pin getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            continue
+        }
+        set name [$trunk_buffer getName]_tap$added
+        set tap  [odb::dbInst_create $block [$trunk_buffer getMaster] $name]
+        set net  [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect [[$trunk_buffer findITerm A] getNet]
+        $pin disconnect
+        $pin connect $net
+        [$tap findITerm Y] connect $net
+        $tap setLocation $driver_x $driver_y
+        $tap setPlacementStatus PLACED
+        incr added
+    }
+    estimate_parasitics -placement
+    puts "clock_tree: $added far branches on trunk buffer copies"
+}
+
 # Bring the top's own registers to the slices' registers, which lie the
 # block's insertion behind its clock pin
 proc balance_blocks {slice_input core_input masters delay_master step} {
