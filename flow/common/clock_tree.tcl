@@ -163,7 +163,7 @@ estimate_parasitics -placement
 # delay
 if {[info exists clock_tap_reach]} {
     tap_far_branches $trunk $clock_tap_reach
-    balance_leaves $trunk $clock_delay_buffer $clock_balance_step
+    balance_leaves $trunk $clock_delay_buffer
 }
 balance_branches $trunk $clock_delay_buffer $clock_balance_step $clock_port_lead
 if {[llength $block_masters] > 0} {

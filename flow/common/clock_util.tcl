@@ -426,8 +426,11 @@ proc balance_branches {trunk delay_master step lead} {
 
 # A leaf that drives few registers, such as the far copy of a split leaf,
 # comes early against the rest of its branch, which the branch balancing
-# cannot see. Delay buffers at its input bring it to its branch's mean.
-proc balance_leaves {trunk delay_master step} {
+# cannot see. A delay buffer at its input brings it towards its branch's
+# mean. Driving a leaf buffer's input, one delay buffer gives 27 to 33 ps
+# where the branch step assumes 16, so each is timed and taken out again
+# where it leaves the leaf farther from the mean than before.
+proc balance_leaves {trunk delay_master} {
     set added 0
     foreach branch [trunk_branches $trunk] {
         lassign $branch input sinks
@@ -435,15 +438,30 @@ proc balance_leaves {trunk delay_master step} {
         set gate   [$input getInst]
         set output [$gate findITerm [expr {[is_gate $gate] ? "GCLK" : "Y"}]]
         foreach leaf [leaf_buffers [$output getNet]] {
-            set leaf_mean [lindex [mean_arrival [tree_sinks [[$leaf findITerm Y] getNet]]] 0]
-            set count [expr {int(floor(($branch_mean - $leaf_mean) / $step + 0.5))}]
-            for {set i 0} {$i < $count} {incr i} {
-                delay_pin [$leaf findITerm A] $delay_master
+            set registers [tree_sinks [[$leaf findITerm Y] getNet]]
+            set before [expr {$branch_mean - [lindex [mean_arrival $registers] 0]}]
+            if {$before <= 0} {
+                continue
             }
-            incr added [expr {max($count, 0)}]
+            delay_pin [$leaf findITerm A] $delay_master
+            estimate_parasitics -placement
+            set after [expr {$branch_mean - [lindex [mean_arrival $registers] 0]}]
+            if {abs($after) < $before} {
+                incr added
+                continue
+            }
+            set buffer [[net_driver [[$leaf findITerm A] getNet]] getInst]
+            set upstream [[$buffer findITerm A] getNet]
+            set inserted [[$buffer findITerm Y] getNet]
+            foreach iterm [net_sinks $inserted] {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $inserted
+            estimate_parasitics -placement
         }
     }
-    estimate_parasitics -placement
     puts "clock_tree: $added delay buffers in front of early leaves"
 }
 
