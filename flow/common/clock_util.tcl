@@ -430,7 +430,7 @@ proc balance_branches {trunk delay_master step lead} {
 # mean. Driving a leaf buffer's input, one delay buffer gives 27 to 33 ps
 # where the branch step assumes 16, so each is timed and taken out again
 # where it leaves the leaf farther from the mean than before.
-proc balance_leaves {trunk delay_master} {
+proc balance_leaves {trunk delay_master step} {
     set added 0
     foreach branch [trunk_branches $trunk] {
         lassign $branch input sinks
@@ -440,7 +440,7 @@ proc balance_leaves {trunk delay_master} {
         foreach leaf [leaf_buffers [$output getNet]] {
             set registers [tree_sinks [[$leaf findITerm Y] getNet]]
             set before [expr {$branch_mean - [lindex [mean_arrival $registers] 0]}]
-            if {$before <= 0} {
+            if {$before < $step / 2} {
                 continue
             }
             delay_pin [$leaf findITerm A] $delay_master
@@ -476,13 +476,17 @@ proc net_driver {net} {
 
 # The tree's trunk buffers drive the branch inputs over wires of up to 45 um.
 # Routed, such a net of eight sinks took its far sinks 19 to 23 ps later than
-# the placement estimate, because its route ran around the store as a chain. A branch input farther than the reach from its trunk buffer gets a
-# copy of that buffer beside it, so that the long wire is a net of two pins,
-# which routes as estimated.
-proc tap_far_branches {trunk reach} {
-    set block [ord::get_db_block]
-    set reach [um $reach]
-    set added 0
+# the placement estimate, because its route ran around the store as a chain.
+# A branch input farther than the reach from its trunk buffer gets a tap
+# buffer of its own beside the trunk buffer, so that the long wire is a net of
+# two pins, which routes as estimated. The tap takes the place of a delay
+# buffer of the balancing below. Copies of the trunk buffer on the root net
+# instead loaded that net with 26 fF and made every branch 12 ps later.
+proc tap_far_branches {trunk reach master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set reach  [um $reach]
+    set added  0
     foreach branch [trunk_branches $trunk] {
         set pin    [lindex $branch 0]
         set driver [net_driver [$pin getNet]]
@@ -496,10 +500,10 @@ proc tap_far_branches {trunk reach} {
             continue
         }
         set name [$trunk_buffer getName]_tap$added
-        set tap  [odb::dbInst_create $block [$trunk_buffer getMaster] $name]
+        set tap  [odb::dbInst_create $block $master $name]
         set net  [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
-        [$tap findITerm A] connect [[$trunk_buffer findITerm A] getNet]
+        [$tap findITerm A] connect [$pin getNet]
         $pin disconnect
         $pin connect $net
         [$tap findITerm Y] connect $net
@@ -508,7 +512,7 @@ proc tap_far_branches {trunk reach} {
         incr added
     }
     estimate_parasitics -placement
-    puts "clock_tree: $added far branches on trunk buffer copies"
+    puts "clock_tree: $added far branches behind tap buffers"
 }
 
 # Bring the top's own registers to the slices' registers, which lie the

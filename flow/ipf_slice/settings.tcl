@@ -147,9 +147,10 @@ set clock_cluster_size     24
 set clock_cluster_diameter 28
 set clock_leaf_span        40.0
 set clock_leaf_reach       5.0
-# Branch inputs beyond this distance in um from their trunk buffer get a copy
-# of it (clock_util.tcl, tap_far_branches)
+# Branch inputs beyond this distance in um from their trunk buffer get a tap
+# buffer beside it (clock_util.tcl, tap_far_branches)
 set clock_tap_reach        15.0
+set clock_tap_buffer       BUFx12_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Timing repair
