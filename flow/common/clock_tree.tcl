@@ -162,7 +162,7 @@ estimate_parasitics -placement
 # Far branches first get trunk buffers of their own, and early leaves their
 # delay
 if {[info exists clock_tap_reach]} {
-    tap_far_branches $trunk $clock_tap_reach $clock_tap_buffer
+    tap_far_branches $trunk $clock_tap_reach $clock_tap_buffer $clock_balance_step
     balance_leaves $trunk $clock_delay_buffer $clock_balance_step
 }
 balance_branches $trunk $clock_delay_buffer $clock_balance_step $clock_port_lead

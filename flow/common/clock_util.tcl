@@ -480,14 +480,25 @@ proc net_driver {net} {
 # A branch input farther than the reach from its trunk buffer gets a tap
 # buffer of its own beside the trunk buffer, so that the long wire is a net of
 # two pins, which routes as estimated. The tap takes the place of a delay
-# buffer of the balancing below. Copies of the trunk buffer on the root net
-# instead loaded that net with 26 fF and made every branch 12 ps later.
-proc tap_far_branches {trunk reach master_name} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set reach  [um $reach]
+# buffer of the balancing below, so a branch within one and a half balance
+# steps of the latest gets none: its tap would set a later target for every
+# branch. Copies of the trunk buffer on the root net instead loaded that net
+# with 26 fF and made every branch 12 ps later.
+proc tap_far_branches {trunk reach master_name step} {
+    set block    [ord::get_db_block]
+    set master   [[ord::get_db] findMaster $master_name]
+    set reach    [um $reach]
+    set branches [trunk_branches $trunk]
+    set means    {}
+    foreach branch $branches {
+        lappend means [lindex [mean_arrival [lindex $branch 1]] 0]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
     set added  0
-    foreach branch [trunk_branches $trunk] {
+    foreach branch $branches mean $means {
+        if {$mean > $latest - 1.5 * $step} {
+            continue
+        }
         set pin    [lindex $branch 0]
         set driver [net_driver [$pin getNet]]
         if {$driver eq "" || ![is_repeater [$driver getInst]]} {
