@@ -139,6 +139,9 @@ for {set round 0} {$round < 4} {incr round} {
 # router keeps on the clock layers.
 set moved [center_leaf_buffers $clock_leaf_reach]
 puts "clock_tree: $moved leaf buffers moved to their registers"
+if {[info exists clock_tap_reach]} {
+    puts "clock_tree: [adopt_stray_registers] registers moved from tree nets to leaves"
+}
 estimate_parasitics -placement
 report_branches $trunk $reports/7_clock_branches_built.txt
 

@@ -819,6 +819,60 @@ proc center_leaf_buffers {distance} {
     return $moved
 }
 
+# The tree builder can leave a register on a net that also drives tree
+# buffers. One such register, 61 um from its level-1 buffer, read 62.2 ps of
+# clock-pin slew at TT against 60 ps. Each goes to the nearest leaf below
+# that net.
+proc adopt_stray_registers {} {
+    set block   [ord::get_db_block]
+    set adopted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            continue
+        }
+        set registers {}
+        set buffers   0
+        foreach iterm [net_sinks $net] {
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[is_repeater $inst]} {
+                incr buffers
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_gate $inst]} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers == 0 || [llength $registers] == 0} {
+            continue
+        }
+        set leaves [leaf_buffers $net]
+        if {[llength $leaves] == 0} {
+            continue
+        }
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest ""
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $leaf
+                    set best    $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr adopted
+        }
+    }
+    return $adopted
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
