@@ -140,7 +140,10 @@ for {set round 0} {$round < 4} {incr round} {
 set moved [center_leaf_buffers $clock_leaf_reach]
 puts "clock_tree: $moved leaf buffers moved to their registers"
 if {[info exists clock_tap_reach]} {
-    puts "clock_tree: [adopt_stray_registers] registers moved from tree nets to leaves"
+    puts "clock_tree: [adopt_stray_registers $clock_stray_buffer] registers on tree nets given leaf buffers"
+}
+if {[info exists clock_parent_reach]} {
+    puts "clock_tree: [center_parent_buffers $clock_parent_reach] buffers moved to their leaves"
 }
 estimate_parasitics -placement
 report_branches $trunk $reports/7_clock_branches_built.txt

@@ -821,10 +821,13 @@ proc center_leaf_buffers {distance} {
 
 # The tree builder can leave a register on a net that also drives tree
 # buffers. One such register, 61 um from its level-1 buffer, read 62.2 ps of
-# clock-pin slew at TT against 60 ps. Each goes to the nearest leaf below
-# that net.
-proc adopt_stray_registers {} {
+# clock-pin slew at TT against 60 ps. Moving it onto the nearest leaf put 39 um
+# of signal-layer wire on that leaf. Each such register instead gets a leaf
+# buffer of its own, halfway along the wire from the net's driver, so that
+# it is clocked at the leaf level like its neighbours.
+proc adopt_stray_registers {master_name} {
     set block   [ord::get_db_block]
+    set master  [[ord::get_db] findMaster $master_name]
     set adopted 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -850,27 +853,72 @@ proc adopt_stray_registers {} {
         if {$buffers == 0 || [llength $registers] == 0} {
             continue
         }
-        set leaves [leaf_buffers $net]
-        if {[llength $leaves] == 0} {
-            continue
-        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
         foreach iterm $registers {
             lassign [[$iterm getInst] getLocation] x y
-            set nearest ""
-            foreach leaf $leaves {
-                lassign [$leaf getLocation] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$nearest eq "" || $distance < $best} {
-                    set nearest $leaf
-                    set best    $distance
-                }
-            }
+            set name    clock_stray_$adopted
+            set buffer  [odb::dbInst_create $block $master $name]
+            set leaf    [odb::dbNet_create $block ${name}_net]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $net
             $iterm disconnect
-            $iterm connect [[$nearest findITerm Y] getNet]
+            $iterm connect $leaf
+            [$buffer findITerm Y] connect $leaf
+            $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            $buffer setPlacementStatus PLACED
             incr adopted
         }
     }
     return $adopted
+}
+
+# A buffer whose sinks are all leaf buffers can stand far from them: the tree
+# builder put the level-1 buffer of the rewriter's gated branch in the 4 um
+# channel west of a register file, with all nine of its leaves east of that
+# macro. The register files block M1 to M4, so that net was routed around the
+# macro's end, and the leaves behind it came 60 to 90 ps later than the
+# placement estimate at the global route. Such a buffer moves to the centroid
+# of its leaves when it stands farther than the reach in um from it, so that
+# the long wire is the two-pin net from its parent, which carries one input
+# pin, and not the net that loads all its leaves.
+proc center_parent_buffers {reach} {
+    set block [ord::get_db_block]
+    set reach [um $reach]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![is_repeater $inst] || [string match clkload* [$inst getName]]
+            || $output eq "NULL" || [$output getNet] eq "NULL"
+            || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [net_sinks [$output getNet]] {
+            set sink [$iterm getInst]
+            if {[string match clkload* [$sink getName]]} {
+                continue
+            }
+            set sink_output [$sink findITerm Y]
+            if {![is_repeater $sink] || $sink_output eq "NULL" || [$sink_output getNet] eq "NULL"
+                || [llength [leaf_buffers [$sink_output getNet]]] > 0} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        lassign [centroid $sinks] x y
+        lassign [$inst getLocation] buffer_x buffer_y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $reach} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
 }
 
 # ----------------------------------------------------------------------------

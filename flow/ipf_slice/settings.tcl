@@ -151,6 +151,10 @@ set clock_leaf_reach       5.0
 # buffer beside it (clock_util.tcl, tap_far_branches)
 set clock_tap_reach        15.0
 set clock_tap_buffer       BUFx12_ASAP7_75t_SL
+set clock_stray_buffer     BUFx4_ASAP7_75t_SL
+# A buffer above the leaves moves to them when farther than this, in um
+# (clock_util.tcl, center_parent_buffers)
+set clock_parent_reach     15.0
 
 # ----------------------------------------------------------------------------
 # Timing repair
