@@ -433,16 +433,19 @@ shift hold at FF.
 8. Estimates and open items
 ===========================
 
-The current build is that of runs/rtl_change_run.rst, on the RTL after the
-admission and APB error-response changes. Two of the project's own checks
-fail on it: ``scripts/check_insertion`` on the clock insertion and port
+The views and figures of this document are those of the build of
+runs/rtl_change_run.rst (commit d3872fb), on the RTL after the admission
+and APB error-response changes. Two of the project's own checks fail on
+that build: ``scripts/check_insertion`` on the clock insertion and port
 window of section 2.2, and ``scripts/check_floorplan`` on the slice's
 utilization, which reads 52.8% of the core less macros (3,569 um2 of
-6,754 um2) against at most 52%. These misses are open and listed in
-``signoff/pending`` (``clock_insertion``, ``port_window`` and
-``slice_utilization``), and the bump map of section 6.1 is open as well. The
-other items that are estimated, unchecked or open on this build are listed
-below.
+6,754 um2) against at most 52%. The slice of the current commit a33b528,
+with the same behaviour at its ports, reads 51.2% and passes
+(runs/slice_mend_run.rst); its top is not yet laid out, so no views of it
+exist. The insertion and port window are open and listed in
+``signoff/pending`` (``clock_insertion`` and ``port_window``), and the bump
+map of section 6.1 is open as well. The other items that are estimated,
+unchecked or open on the build of d3872fb are listed below.
 
 .. list-table::
    :header-rows: 1

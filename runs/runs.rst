@@ -447,6 +447,33 @@ The runs are listed below, one row each.
      - 0
      - 2 after 30 passes, 0 after the route fix's first round and the route ECO
      - 2,006.1
+   * - `Slice mends <slice_mend_run.rst>`_, 7685644 rebuilt in a scratch clone
+     - ipf_slice
+     - route ECO
+     - as d3872fb (stage reports equal)
+     - as d3872fb
+     - as d3872fb
+     - 0
+     - 0
+     - 3,490.4 (52.8%)
+   * - `Slice mends <slice_mend_run.rst>`_, fd46ad1 in a fresh build
+     - ipf_slice
+     - final; check_floorplan FAIL
+     - +6.3 (final)
+     - 0.0
+     - +3.6 (final, FF)
+     - 0
+     - 0
+     - 3,434.0 (52.0%)
+   * - `Slice mends <slice_mend_run.rst>`_, a33b528 in a fresh build
+     - ipf_slice
+     - sign-off (SIGNOFF PASS); the top still running when recorded
+     - +9.3 (sign-off)
+     - 0.0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+     - 3,380.9 (51.2%)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -3,19 +3,19 @@ ipf_slice,bench_egress_beat_permille,999
 ipf_slice,bench_egress_bytes_per_cycle,30.95
 ipf_slice,bench_first_beat_latency_cycles,8
 ipf_slice,bench_jumbo_cycles,314
-ipf_slice,cell_area_um2,3490.36
+ipf_slice,cell_area_um2,3380.9
 ipf_slice,core_area_um2,8626.69
 ipf_slice,die_area_um2,8909.43
 ipf_slice,excepted_endpoints,20
 ipf_slice,exceptions,8
-ipf_slice,hold_slack_ns,0.002885
+ipf_slice,hold_slack_ns,0.008884
 ipf_slice,max_delays_ns,11.886
 ipf_slice,period_ns,0.943
-ipf_slice,power_mw,63.4971
-ipf_slice,setup_slack_ns,0.004698
-ipf_slice,synth_cells,20369
-ipf_slice,timed_endpoints,20133
-ipf_slice,wire_length_um,207941
+ipf_slice,power_mw,63.5416
+ipf_slice,setup_slack_ns,0.009316
+ipf_slice,synth_cells,19901
+ipf_slice,timed_endpoints,19737
+ipf_slice,wire_length_um,202748
 ipf_top,aspect_ratio,1.98958
 ipf_top,bench_egress_beat_permille,999
 ipf_top,bench_egress_bytes_per_cycle,30.95

@@ -14,120 +14,118 @@ macros in two banks, because the platform release used here withdraws the
 128x64 two-port macro. The build makes a run-time copy of the ASAP7 platform
 without it.
 
-![The routed top of the current build: four slices along the south edge, the template SRAMs in the north band](runs/rtl_change_top_routed.png)
+![The routed top of the build of commit d3872fb: four slices along the south edge, the template SRAMs in the north band](runs/rtl_change_top_routed.png)
 
 ## Status
 
-Both levels of the current RTL are laid out and signed off: `make THREADS=6
-signoff` in a fresh build of commit d3872fb, finished at commit 5e09c25
-(whose changes are records and documents only), read SIGNOFF PASS for
-`ipf_slice` (setup +4.7 ps at SS, hold +2.9 ps at FF) and for `ipf_top`
-(setup +8.1 ps, hold +5.2 ps) (runs/rtl_change_run.rst). Of the project's
-own target scripts in that run, 13 passed and 2 failed: check_insertion
-(clock insertion and the port-register window) and the slice's
-check_floorplan (utilization 52.8% against 52%). All three misses are in
-signoff/pending. Flat timing of the four routed slices in the routed top
-passed, with its forcing-path checks.
+The design is not signed off. The project calls it signed off only when
+one `make signoff` run gives SIGNOFF PASS at both levels and every own
+target script passes, and no such run exists for the current commit.
 
-The RTL was changed after release 1.0 for three faults that directed tests
-at the ports found (commits 367d51c, 0c654d6 and 95750c4). A frame behind a
-dropped frame, or behind a frame cut short, waited for the frame ahead to
-leave while `tx_tready` was low, where the specification admits it within
-10 cycles; and a core reset could change `apb_prdata` and `apb_pslverr`
-between `apb_clk` edges, so a master could take a partly zeroed word with
-an OKAY response. The bench's errors and resets runs check both and failed
-on the RTL before the change. The reset paths that force `rxN_tready` and
-`apb_pready` low through the synchronizers' asynchronous set are timed by
-`scripts/flat_timing` with OpenSTA's preset and clear arcs enabled. The
-top's locked outline goal reads the die (`die_width_um / die_height_um`)
-and passes (1.9896).
+Current commit (RTL and flow of commit a33b528; runs/slice_mend_run.rst,
+section 4): the slice is laid out, and its sign-off reads SIGNOFF PASS
+(setup +9.3 ps at SS, hold +8.9 ps at FF). check_floorplan passes on it at
+51.2% utilization. On the slice alone, its tree reads 236.4 ps at SS from
+its root buffer input to its latest register, and its port registers lie
+within 12.5 ps (SS) and 17.8 ps (FF) of their mean. The top of this commit
+has not finished layout, so it has no sign-off, and check_insertion has not
+judged this commit.
+
+Last complete build (commit d3872fb; runs/rtl_change_run.rst): both levels
+read SIGNOFF PASS, slice setup +4.7 ps and hold +2.9 ps, top setup +8.1 ps
+and hold +5.2 ps. Two of its own target scripts failed: check_floorplan on
+the slice (52.8% against 52%) and check_insertion (clock insertion and
+port window). The hand-off views, the integration notes and the top's
+figures below are of that build.
 
 Release 1.0 is built from commit 150535e (runs/final_run.rst, section 8),
-on the RTL before the change. Its slice read SIGNOFF PASS and its top
-SIGNOFF OPEN on the aspect-ratio goal as then written. The current build
-replaces it; `runs/ipf_top_routed.png` and `runs/ipf_slice_routed.png` are
-release 1.0's pictures.
+on the RTL before the admission change. Its slice read SIGNOFF PASS and its
+top SIGNOFF OPEN on the aspect-ratio goal as then written.
+`runs/ipf_top_routed.png` and `runs/ipf_slice_routed.png` are release 1.0's
+pictures, and `runs/slice_mend_routed.png` is the slice of the current
+commit.
 
-Every ECO and metal-fix stage of the flow ran in the current build: the
-top's route fix (its first round ended the detailed route's 2 violations),
-route repair, Vt ECO, slew split and route ECO, and the slice's route
-repair and route ECO. None is unneeded by the current layout.
+Every ECO stage of the slice changed the layout of the current commit (the
+route repair made 9 cells one Vt faster, the route ECO added or resized 3
+cells and routed 4 nets again). The top's route fix, route repair, Vt ECO,
+slew split and route ECO all ran in the build of d3872fb. No ECO script is
+unneeded by these layouts.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
   notes and review table (DR-1 to DR-31).
 - RTL of both levels: frozen at commit bb5e3d6 (runs/rtl_freeze.rst) and
-  changed since at the three commits above. The self-checking bench of nine
-  runs passes at both levels in CI, with coverage (100% of lines, 99.7% of
-  branches) and mutants (top 30 of 30 and 20 of 20 in control logic, slice
-  29 of 30 and 18 of 20).
-- Both levels placed, routed, repaired on their extracted routes, streamed
-  and signed off by `make signoff` of the current RTL, with timing, slew,
-  IR drop, DRC, LVS (traced, as the kit has no deck), power and the
-  hand-off views at both levels. Read back from the views, the top's setup
-  and hold at SS equal sign-off's.
+  changed since for admission behind dropped and cut-short frames and for
+  the APB outputs at a core reset (commits 367d51c, 0c654d6, 95750c4), and
+  for slice area with the same port behaviour (commits 6171b68, 261bce6,
+  b5476ac). The self-checking bench of nine runs passes at both levels in
+  CI, with coverage (100% of lines, 99.7% of branches) and mutants (top 30
+  of 30 and 20 of 20 in control logic, slice 29 of 30 and 18 of 20).
+- The slice of the current commit: placed, routed, repaired on its
+  extracted routes and signed off, within the 52% utilization target.
 
 Open (signoff/pending, and known weaknesses):
-- Clock insertion over the budgets of specification section 7: at SS
-  224.5 ps from the `core_clk` pin to the slice clock pins against 150 ps,
-  250.5 ps in the slice against 250 ps, and 476.1 ps in all against
-  400 ps.
-- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps.
-  The registers reached from `tx_tready` through logic now stand before
-  the mean (`u_egress.evt_fragment` and `evt_frame` at -45.8 ps,
-  `evt_abort` -43.2 ps, `skid_valid` and `main_valid` -30.2 ps), where
-  release 1.0 had them after it. Routed, the branches holding most port
-  registers came 19 to 26 ps later than the tree stage estimated and the
-  free branches 5 to 14 ps earlier (runs/rtl_change_run.rst, section 4);
-  why those routes are slower than estimated was not read.
-- Slice utilization 52.8% against 52%: the admission mend added 667 cells
-  to the synthesized slice, and the slice's die goal leaves 91 um2 where
-  109 um2 would be needed.
+- The top of the current commit: its layout, sign-off, flat timing,
+  check_insertion and hand-off views.
+- Clock insertion over the budgets of specification section 7. In the
+  build of d3872fb at SS: 224.5 ps from the `core_clk` pin to the slice
+  clock pins against 150 ps, 250.5 ps in the slice against 250 ps, and
+  476.1 ps in all against 400 ps. The top's tree stage of the current
+  commit estimates 400.4 ps from the pin to the slices' registers.
+- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps
+  in the build of d3872fb. The current slice reads 12.5 ps and 17.8 ps on
+  its own; the row stays until check_insertion judges the routed top.
 - The route repair's setup figures come from OpenSTA's incremental update
   after each Vt swap; with every arrival computed again, the slice's
   +8.4 ps read -1.9 ps (runs/rtl_change_run.rst, section 2). The final
   stage's extraction and sign-off give the figures that count.
+- The tree stage estimates its nets with placement parasitics and cannot
+  see a route that runs round a macro. The leaf parents now stand at their
+  leaves, but the tree is judged only at the global route.
+- The registers removed by the slice area change were shown equal to their
+  replacements only by proofs in a scratch folder, which are not in the
+  repository or in CI; the benches and mutants in CI cover that RTL.
 - A frame cut short with fragment payloads of 48 bytes or fewer can count
   its cut late, so admission behind it waits longer (specification 4.3).
   The one-context slice is checked only by a scratch simulation, since the
   bench does not override parameters.
-- Three slice mutants survive (29 of 30 and 18 of 20), in code that the
-  RTL change did not touch.
+- Three slice mutants survive (29 of 30 and 18 of 20).
 - The top's detailed route ends with a few violations on the low template
   SRAM's west edge, which the route fix mends (DR-30, DR-31).
 - check_handoff compares shift-mode hold as a note only.
 
 ## Targets
 
-The targets are listed below with their measured values from the build of
-runs/rtl_change_run.rst ("current"); "release 1.0" is runs/final_run.rst,
-on the RTL before the change.
+"d3872fb" is the last complete build (runs/rtl_change_run.rst). "a33b528"
+is the current commit, of which only the slice is laid out
+(runs/slice_mend_run.rst); a dash means not measured there. "Release 1.0"
+is runs/final_run.rst, given where a figure moved.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +4.7 ps, top +8.1 ps routed; flat +4.4 ps functional, +501.6 ps shift (current) | sign-off slack, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +2.9 ps, top +5.2 ps routed; flat +2.9 ps in both modes (current) | sign-off slack, scripts/flat_timing |
-| Reset forcing paths | `core_rst_n` to `rxN_tready` within 1,886 ps less the 380 ps output delay | 1,327.0 to 1,367.6 ps at SS; no path from `core_rst_n` to `apb_prdata` or `apb_pslverr` (current) | scripts/flat_timing |
-| Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | bench, workload run (current) |
-| First input beat to first output beat | at most 10 cycles | 8 | bench, latency run (current) |
-| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | bench, jumbo run (current) |
-| Slice cells | about 22,000 | 20,369 synthesized, 23,200 routed (current) | runs/signoff.csv, scripts/check_slvt |
-| Top cells of its own | about 12,000 | 7,365 synthesized, 14,368 routed (current) | runs/signoff.csv, scripts/check_slvt |
-| Slice utilization | 52% on the routed slice | 52.8% (3,569 um2 with taps over 6,754 um2 of core less macros, current); 51.4% (release 1.0) | scripts/check_floorplan |
-| SLVT share of cells | at most 32% | slice 9.8%, top 10.6%, all 9.9% (current) | scripts/check_slvt |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.229% and 0.991%, sum 1.636% and 1.394%; top with each slice's load spread 0.701% and 0.732% (current) | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
-| Slew at every input pin | 320 ps | none over at either level; worst slice 286.2 ps, top 317.2 ps, both at FF (current) | sign-off electrical |
-| Power, typical workload | none | slice 63.5 mW, top 280.7 mW with its four slices (current) | sign-off power |
-| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 224.5 ps, 250.5 ps, 476.1 ps (current); 237.4 ps, 232.5 ps, 469.8 ps (release 1.0) | scripts/check_insertion |
-| Port registers about their mean | 30 ps | 45.8 ps at SS, 36.0 ps at FF (current); 31.7 ps and 32.2 ps (release 1.0) | scripts/check_insertion |
-| Store read cycle at SS | closes | read data +471.3 ps, read address +27.3 ps (routed, extracted, current) | scripts/report_store_read |
-| No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels (current) | scripts/check_no_128x64 |
-| Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band (current) | scripts/check_channels |
-| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, aspect_ratio 1.9896 (current) | sign-off goals |
+| Target | Limit | d3872fb | a33b528 | Release 1.0 | Source |
+|---|---|---|---|---|---|
+| Clock `core_clk`, setup at SS | 943 ps | slice +4.7 ps, top +8.1 ps routed; flat +4.4 ps functional, +501.6 ps shift | slice +9.3 ps | - | sign-off slack, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +2.9 ps, top +5.2 ps routed; flat +2.9 ps in both modes | slice +8.9 ps | - | sign-off slack, scripts/flat_timing |
+| Reset forcing paths | `core_rst_n` to `rxN_tready` within 1,886 ps less the 380 ps output delay | 1,327.0 to 1,367.6 ps at SS; no path from `core_rst_n` to `apb_prdata` or `apb_pslverr` | - | - | scripts/flat_timing |
+| Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | 999 | - | bench, workload run |
+| First input beat to first output beat | at most 10 cycles | 8 | 8 | - | bench, latency run |
+| 9,000-byte frame at 1,500-byte MTU | at most 320 cycles | 314 | 314 | - | bench, jumbo run |
+| Slice cells | about 22,000 | 20,369 synthesized, 23,200 routed | 19,901 synthesized, 22,743 routed | - | runs/signoff.csv, stage reports |
+| Top cells of its own | about 12,000 | 7,365 synthesized, 14,368 routed | - | - | runs/signoff.csv, scripts/check_slvt |
+| Slice utilization | 52% on the routed slice | 52.8% (3,569 of 6,754 um2) | 51.2% (3,459 of 6,754 um2) | 51.4% | scripts/check_floorplan |
+| SLVT share of cells | at most 32% | slice 9.8%, top 10.6%, all 9.9% | - | - | scripts/check_slvt |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.229% and 0.991%, sum 1.636% and 1.394%; top with each slice's load spread 0.701% and 0.732% | slice 0.408% | - | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
+| Slew at every input pin | 320 ps | none over at either level; worst slice 286.2 ps, top 317.2 ps, both at FF | slice: none over (sign-off electrical) | - | sign-off electrical |
+| Power, typical workload | none | slice 63.5 mW, top 280.7 mW with its four slices | slice 63.5 mW | - | sign-off power |
+| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 224.5 ps, 250.5 ps, 476.1 ps | slice alone 236.4 ps; top not laid out | 237.4 ps, 232.5 ps, 469.8 ps | scripts/check_insertion; slice alone by OpenSTA (runs/slice_mend_run.rst) |
+| Port registers about their mean | 30 ps | 45.8 ps at SS, 36.0 ps at FF | slice alone 12.5 ps at SS, 17.8 ps at FF | 31.7 ps and 32.2 ps | scripts/check_insertion; slice alone by OpenSTA |
+| Store read cycle at SS | closes | read data +471.3 ps, read address +27.3 ps (routed, extracted) | - | - | scripts/report_store_read |
+| No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels | - | - | scripts/check_no_128x64 |
+| Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band | - | - | scripts/check_channels |
+| Outline | slice at most 9,000 um2; top at most 86,000 um2 at a width to height of 1.9 to 2.1 | slice 8,909.4 um2; top 412.560 x 207.360 um, 85,548.4 um2, aspect_ratio 1.9896 | slice 8,909.4 um2 | - | sign-off goals |
 
 With the sizing parameter at its planned value (two header contexts), both
 levels synthesize below their planned cell counts; routed, the slice is
-about 5% above its estimate and the top above it, mostly repeaters, slew and
+about 3% above its estimate and the top above it, mostly repeaters, slew and
 hold buffers (cell counts are estimates). Nothing was added or cut to reach
 them.
 
