@@ -474,6 +474,15 @@ The runs are listed below, one row each.
      - 0
      - 0
      - 3,380.9 (51.2%)
+   * - `Slice mends <slice_mend_run.rst>`_, a33b528 in a fresh build
+     - ipf_top
+     - route fix (running when recorded)
+     - +59.2 (global route)
+     - 0.0
+     - +12.9 (global route, FF)
+     - 0
+     - 4 after 31 passes
+     - 1,891.8 (global route)
 
 Area is the standard-cell area without taps, and the figure in parentheses
 is the utilization of the floorplan section of the specification (cells and

@@ -307,9 +307,13 @@ unneeded.
 
 The top of this run started on the routed slice's abstract at 16:01 UTC. Its
 tree stage estimated 400.4 ps from the pin to the slices' registers (223.4
-ps inside the slice) and 396.6 ps to its own. It reached the detailed route
-before the records were written and had not finished when they were
-committed, so the top's figures, check_insertion and the top's sign-off of
-this commit are still to come.
+ps inside the slice) and 396.6 ps to its own. Its global route had no
+overflow, with setup +59.2 ps (SS) and hold +12.9 ps (FF) after repair. Its
+detailed route took 2 h 37 min over 31 passes and ended at 19:01 UTC with 4
+violations, two M6 shorts and two M2 spacings at x 210.3 to 210.6 um, on the
+low template SRAM's west edge, where the route fix works (DR-30, DR-31). The
+route fix's first round was running when these records were committed, so
+the top's figures, check_insertion and the top's sign-off of this commit are
+still to come.
 
 The picture ``runs/slice_mend_routed.png`` is the routed slice of this run.

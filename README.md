@@ -28,8 +28,10 @@ section 4): the slice is laid out, and its sign-off reads SIGNOFF PASS
 51.2% utilization. On the slice alone, its tree reads 236.4 ps at SS from
 its root buffer input to its latest register, and its port registers lie
 within 12.5 ps (SS) and 17.8 ps (FF) of their mean. The top of this commit
-has not finished layout, so it has no sign-off, and check_insertion has not
-judged this commit.
+has not finished layout: its detailed route ended with 4 violations at the
+low template SRAM's west edge, and its route fix was running when this was
+written. So it has no sign-off, and check_insertion has not judged this
+commit.
 
 Last complete build (commit d3872fb; runs/rtl_change_run.rst): both levels
 read SIGNOFF PASS, slice setup +4.7 ps and hold +2.9 ps, top setup +8.1 ps
