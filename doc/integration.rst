@@ -441,8 +441,8 @@ window of section 2.2, and ``scripts/check_floorplan`` on the slice's
 utilization, which reads 52.8% of the core less macros (3,569 um2 of
 6,754 um2) against at most 52%. The slice of the current commit a33b528,
 with the same behaviour at its ports, reads 51.2% and passes
-(runs/slice_mend_run.rst); its top is not yet laid out, so no views of it
-exist. The insertion and port window are open and listed in
+(runs/slice_mend_run.rst); its top has been routed only to its detailed
+route (runs/fresh_build_run.rst), so no views of it exist. The insertion and port window are open and listed in
 ``signoff/pending`` (``clock_insertion`` and ``port_window``), and the bump
 map of section 6.1 is open as well. The other items that are estimated,
 unchecked or open on the build of d3872fb are listed below.

@@ -476,6 +476,24 @@ The runs are listed below, one row each.
      - 3,380.9 (51.2%)
    * - `Slice mends <slice_mend_run.rst>`_, a33b528 in a fresh build
      - ipf_top
+     - route fix (stopped in its first round)
+     - +59.2 (global route)
+     - 0.0
+     - +12.9 (global route, FF)
+     - 0
+     - 4 after 31 passes
+     - 1,891.8 (global route)
+   * - `Fresh build <fresh_build_run.rst>`_ of ed4a2ea (flow of a33b528)
+     - ipf_slice
+     - final, same figures as the run above
+     - +9.3 (final)
+     - 0.0
+     - +8.9 (final, FF)
+     - 0
+     - 0
+     - 3,380.9 (51.2%)
+   * - `Fresh build <fresh_build_run.rst>`_ of ed4a2ea (flow of a33b528)
+     - ipf_top
      - route fix (running when recorded)
      - +59.2 (global route)
      - 0.0

@@ -314,6 +314,8 @@ violations, two M6 shorts and two M2 spacings at x 210.3 to 210.6 um, on the
 low template SRAM's west edge, where the route fix works (DR-30, DR-31). The
 route fix's first round was running when these records were committed, so
 the top's figures, check_insertion and the top's sign-off of this commit are
-still to come.
+still to come. That run was stopped in the route fix's first round. The
+same commit was then built again from an empty build folder
+(runs/fresh_build_run.rst).
 
 The picture ``runs/slice_mend_routed.png`` is the routed slice of this run.

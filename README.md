@@ -23,15 +23,19 @@ one `make signoff` run gives SIGNOFF PASS at both levels and every own
 target script passes, and no such run exists for the current commit.
 
 Current commit (RTL and flow of commit a33b528; runs/slice_mend_run.rst,
-section 4): the slice is laid out, and its sign-off reads SIGNOFF PASS
-(setup +9.3 ps at SS, hold +8.9 ps at FF). check_floorplan passes on it at
-51.2% utilization. On the slice alone, its tree reads 236.4 ps at SS from
-its root buffer input to its latest register, and its port registers lie
-within 12.5 ps (SS) and 17.8 ps (FF) of their mean. The top of this commit
-has not finished layout: its detailed route ended with 4 violations at the
-low template SRAM's west edge, and its route fix was running when this was
-written. So it has no sign-off, and check_insertion has not judged this
-commit.
+section 4, and runs/fresh_build_run.rst): the slice is laid out, and its
+sign-off reads SIGNOFF PASS (setup +9.3 ps at SS, hold +8.9 ps at FF).
+check_floorplan passes on it at 51.2% utilization. A fresh build of commit
+ed4a2ea laid the slice out again with the same figures and routed the top
+to the detailed route, which ended with 4 violations at the low template
+SRAM's west edge, where the route fix works. On that detail-routed top,
+before its route fix, `scripts/check_insertion` run by hand read the slice
+tree at 239.6 ps and the port registers within 12.5 ps (SS) and 17.8 ps
+(FF) of their mean, within their budgets, and the pin-to-slice insertion
+at 185.4 ps and the whole insertion at 437.3 ps, over theirs. The top's
+route fix was running when this was written. The top's later stages, its
+sign-off, flat timing, the run's own check_insertion and the hand-off
+views of this commit do not exist.
 
 Last complete build (commit d3872fb; runs/rtl_change_run.rst): both levels
 read SIGNOFF PASS, slice setup +4.7 ps and hold +2.9 ps, top setup +8.1 ps
@@ -67,16 +71,16 @@ Closed:
   extracted routes and signed off, within the 52% utilization target.
 
 Open (signoff/pending, and known weaknesses):
-- The top of the current commit: its layout, sign-off, flat timing,
-  check_insertion and hand-off views.
-- Clock insertion over the budgets of specification section 7. In the
-  build of d3872fb at SS: 224.5 ps from the `core_clk` pin to the slice
-  clock pins against 150 ps, 250.5 ps in the slice against 250 ps, and
-  476.1 ps in all against 400 ps. The top's tree stage of the current
-  commit estimates 400.4 ps from the pin to the slices' registers.
-- The port-register window: 45.8 ps at SS and 36.0 ps at FF against 30 ps
-  in the build of d3872fb. The current slice reads 12.5 ps and 17.8 ps on
-  its own; the row stays until check_insertion judges the routed top.
+- The top of the current commit: its route fix and later stages,
+  sign-off, flat timing, the run's own check_insertion and hand-off views.
+- Clock insertion over the budgets of specification section 7. On the
+  detail-routed top of the current commit at SS: 185.4 ps from the
+  `core_clk` pin to the slice clock pins against 150 ps, and 437.3 ps in
+  all against 400 ps; the slice tree reads 239.6 ps against 250 ps. The
+  two parts add up to 424.5 ps at the slices' latest register.
+- The port-register window: within 12.5 ps (SS) and 17.8 ps (FF) of the
+  mean on the detail-routed top of the current commit, against 30 ps. The
+  row stays until the run's own check_insertion judges the final top.
 - The route repair's setup figures come from OpenSTA's incremental update
   after each Vt swap; with every arrival computed again, the slice's
   +8.4 ps read -1.9 ps (runs/rtl_change_run.rst, section 2). The final
@@ -99,8 +103,9 @@ Open (signoff/pending, and known weaknesses):
 ## Targets
 
 "d3872fb" is the last complete build (runs/rtl_change_run.rst). "a33b528"
-is the current commit, of which only the slice is laid out
-(runs/slice_mend_run.rst); a dash means not measured there. "Release 1.0"
+is the current commit, of which the slice is laid out and the top routed to
+its detailed route (runs/slice_mend_run.rst, runs/fresh_build_run.rst); a
+dash means not measured there. "Release 1.0"
 is runs/final_run.rst, given where a figure moved.
 
 | Target | Limit | d3872fb | a33b528 | Release 1.0 | Source |
@@ -118,8 +123,8 @@ is runs/final_run.rst, given where a figure moved.
 | Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.408% VDD and 0.404% VSS, top 1.229% and 0.991%, sum 1.636% and 1.394%; top with each slice's load spread 0.701% and 0.732% | slice 0.408% | - | sign-off ir, scripts/check_ir_sum, scripts/check_top_ir |
 | Slew at every input pin | 320 ps | none over at either level; worst slice 286.2 ps, top 317.2 ps, both at FF | slice: none over (sign-off electrical) | - | sign-off electrical |
 | Power, typical workload | none | slice 63.5 mW, top 280.7 mW with its four slices | slice 63.5 mW | - | sign-off power |
-| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 224.5 ps, 250.5 ps, 476.1 ps | slice alone 236.4 ps; top not laid out | 237.4 ps, 232.5 ps, 469.8 ps | scripts/check_insertion; slice alone by OpenSTA (runs/slice_mend_run.rst) |
-| Port registers about their mean | 30 ps | 45.8 ps at SS, 36.0 ps at FF | slice alone 12.5 ps at SS, 17.8 ps at FF | 31.7 ps and 32.2 ps | scripts/check_insertion; slice alone by OpenSTA |
+| Clock insertion at SS | 150 ps pin to slice pin, 250 ps in the slice, 400 ps in all | 224.5 ps, 250.5 ps, 476.1 ps | 185.4 ps, 239.6 ps, 437.3 ps on the detail-routed top, before its route fix | 237.4 ps, 232.5 ps, 469.8 ps | scripts/check_insertion (a33b528: run by hand, runs/fresh_build_run.rst) |
+| Port registers about their mean | 30 ps | 45.8 ps at SS, 36.0 ps at FF | 12.5 ps at SS, 17.8 ps at FF on the detail-routed top, before its route fix | 31.7 ps and 32.2 ps | scripts/check_insertion (a33b528: run by hand) |
 | Store read cycle at SS | closes | read data +471.3 ps, read address +27.3 ps (routed, extracted) | - | - | scripts/report_store_read |
 | No 128x64 macro in any netlist | none | none in the synthesized and routed netlists of both levels | - | - | scripts/check_no_128x64 |
 | Top channels | at most 10 um | 9.072 um between slices, 8.640 um to the north band | - | - | scripts/check_channels |
