@@ -144,6 +144,24 @@ was written.
 The route fix began at 03:49 UTC. It put its M3 blockages beside both
 template SRAMs (x 201.946 to 201.976 um and 210.57 to 210.6 um), read the 4
 violations and took the wires off the 44 nets within 1 um of them. Its
-first round read 718, 432, 403 and 74 violations after its first four
-passes, and was running when this was written. The stages after it, the
-hand-off views and `scripts/run_signoff` had not run.
+first round read 718, 432, 403, 74, 44, 44, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1
+and 0 violations, and ended clean after 17 passes at 05:03 UTC (1 h 14 min
+at 12 threads)::
+
+    route_fix: round 1 left 0 router violations
+
+The later stages, from their logs:
+
+- Route repair, on the extraction of the fixed route: setup +24.1 ps at
+  SS, hold +10.6 ps at FF, and no cell changed. This stage left the layout
+  as it stood in this run.
+- Vt ECO: 8 drivers of late loads and the 8 reset repeaters and tready
+  port buffers put in SLVT.
+- Slew split: 1 buffer added on net77 (4 loads).
+- Route ECO: 1 driver upsized, no hold buffer, hold +10.6 ps before and
+  after its repair, 2 nets to route again. Its route read 446 violations
+  after its first pass and was running when this was written.
+
+The final stage, the hand-off views and `scripts/run_signoff` (both
+levels' sign-off, flat timing, the run's own check_insertion and the other
+own scripts) had not run, so no figure of the final top exists.

@@ -494,12 +494,12 @@ The runs are listed below, one row each.
      - 3,380.9 (51.2%)
    * - `Fresh build <fresh_build_run.rst>`_ of ed4a2ea (flow of a33b528)
      - ipf_top
-     - route fix (running when recorded)
-     - +59.2 (global route)
+     - route ECO (running when recorded)
+     - +24.1 (route repair)
      - 0.0
-     - +12.9 (global route, FF)
+     - +10.6 (route repair, FF)
      - 0
-     - 4 after 31 passes
+     - 4 after 31 passes, 0 after the route fix
      - 1,891.8 (global route)
 
 Area is the standard-cell area without taps, and the figure in parentheses

@@ -32,8 +32,10 @@ SRAM's west edge, where the route fix works. On that detail-routed top,
 before its route fix, `scripts/check_insertion` run by hand read the slice
 tree at 239.6 ps and the port registers within 12.5 ps (SS) and 17.8 ps
 (FF) of their mean, within their budgets, and the pin-to-slice insertion
-at 185.4 ps and the whole insertion at 437.3 ps, over theirs. The top's
-route fix was running when this was written. The top's later stages, its
+at 185.4 ps and the whole insertion at 437.3 ps, over theirs. The route fix
+then ended clean, the route repair read setup +24.1 ps at SS and hold
++10.6 ps at FF on the extracted routes and changed no cell, and the route
+ECO was running when this was written. The top's final stage, its
 sign-off, flat timing, the run's own check_insertion and the hand-off
 views of this commit do not exist.
 
@@ -53,9 +55,12 @@ commit.
 
 Every ECO stage of the slice changed the layout of the current commit (the
 route repair made 9 cells one Vt faster, the route ECO added or resized 3
-cells and routed 4 nets again). The top's route fix, route repair, Vt ECO,
-slew split and route ECO all ran in the build of d3872fb. No ECO script is
-unneeded by these layouts.
+cells and routed 4 nets again). In the fresh build of the current commit,
+the top's route fix ended its markers, the Vt ECO put 16 cells in SLVT,
+the slew split added one buffer and the route ECO resized one driver. The
+top's route repair changed no cell there, but its script is the slice's
+too, where it changed 9 cells. No ECO script is unneeded by these
+layouts.
 
 Closed:
 - Specification with the memory map (section 11), interface, integration
@@ -71,7 +76,7 @@ Closed:
   extracted routes and signed off, within the 52% utilization target.
 
 Open (signoff/pending, and known weaknesses):
-- The top of the current commit: its route fix and later stages,
+- The top of the current commit: its route ECO and final stage,
   sign-off, flat timing, the run's own check_insertion and hand-off views.
 - Clock insertion over the budgets of specification section 7. On the
   detail-routed top of the current commit at SS: 185.4 ps from the
@@ -103,15 +108,15 @@ Open (signoff/pending, and known weaknesses):
 ## Targets
 
 "d3872fb" is the last complete build (runs/rtl_change_run.rst). "a33b528"
-is the current commit, of which the slice is laid out and the top routed to
-its detailed route (runs/slice_mend_run.rst, runs/fresh_build_run.rst); a
+is the current commit, of which the slice is laid out and the top routed
+up to its route ECO (runs/slice_mend_run.rst, runs/fresh_build_run.rst); a
 dash means not measured there. "Release 1.0"
 is runs/final_run.rst, given where a figure moved.
 
 | Target | Limit | d3872fb | a33b528 | Release 1.0 | Source |
 |---|---|---|---|---|---|
-| Clock `core_clk`, setup at SS | 943 ps | slice +4.7 ps, top +8.1 ps routed; flat +4.4 ps functional, +501.6 ps shift | slice +9.3 ps | - | sign-off slack, scripts/flat_timing |
-| Hold at FF | 0 ps | slice +2.9 ps, top +5.2 ps routed; flat +2.9 ps in both modes | slice +8.9 ps | - | sign-off slack, scripts/flat_timing |
+| Clock `core_clk`, setup at SS | 943 ps | slice +4.7 ps, top +8.1 ps routed; flat +4.4 ps functional, +501.6 ps shift | slice +9.3 ps; top +24.1 ps at its route repair | - | sign-off slack, scripts/flat_timing |
+| Hold at FF | 0 ps | slice +2.9 ps, top +5.2 ps routed; flat +2.9 ps in both modes | slice +8.9 ps; top +10.6 ps at its route repair | - | sign-off slack, scripts/flat_timing |
 | Reset forcing paths | `core_rst_n` to `rxN_tready` within 1,886 ps less the 380 ps output delay | 1,327.0 to 1,367.6 ps at SS; no path from `core_rst_n` to `apb_prdata` or `apb_pslverr` | - | - | scripts/flat_timing |
 | Egress beats per 1,000 cycles | at least 995 | 999 (30.95 bytes a cycle) | 999 | - | bench, workload run |
 | First input beat to first output beat | at most 10 cycles | 8 | 8 | - | bench, latency run |
